@@ -134,8 +134,9 @@ is ``p = 32 y + x``. ``pix_sof`` is high with pair 0.
 A pair is taken on each rising edge of ``pclk`` with ``pix_valid`` high.
 Pairs of one frame may follow on consecutive cycles or with idle cycles
 between them. A frame may start on the cycle after the last pair of the
-previous one. Frames are taken only while CONTROL.ENABLE is 1; a frame that
-starts while it is 0 is ignored whole.
+previous one. CONTROL.ENABLE is sampled with each ``pix_sof``. A frame that
+starts while it is 0 is ignored whole, and a frame that was taken is finished
+even if ENABLE falls during it.
 
 4.2 Frame errors
 ----------------
@@ -156,7 +157,7 @@ pulse height ``r`` (14 bits) is corrected as follows.
 
 .. code-block:: text
 
-   d = max(r - offset, 0)                        13 bits and sign, clamped at 0
+   d = max(r - offset, 0)                        14 bits, clamped at 0
    e = min((d * gain) >> 10, 16383)              14 bits
    hit = (e >= 1) and (e >= threshold)
 
@@ -237,8 +238,8 @@ ignored and set ERRORS.BAD_COMMAND.
 A read returns the 32 data bits on the rising edges that follow its dummy
 bits, so the master clocks 24 + DUMMY + 32 bits. The dummy bits cover the
 crossing to ``pclk`` and back, the wait for the memory and, for calibration,
-the wait for the lanes' own read of that word, which comes at most once per
-frame (512 cycles). These figures hold for ``pclk`` at 100 MHz and
+the wait for the lanes' own read of that word, which comes at least once in
+every 512 pairs while frames run. These figures hold for ``pclk`` at 100 MHz and
 ``spi_sck`` at 20 MHz or slower.
 
 5.2 Handshake and order
@@ -272,8 +273,8 @@ listed below. Bits not listed are 0, apart from read data.
    =====  ==========  ===============================================================
 
 BUSY and NOT_READY are decided on the third rising edge of ``spi_sck`` of the
-transaction, after the acknowledge synchronizer has had two edges, and are
-launched on that edge. A request that was acknowledged before the transaction
+transaction, after the acknowledge synchronizer has had two edges. BUSY is
+launched on that edge and NOT_READY on the next. A request that was acknowledged before the transaction
 started therefore never shows as BUSY.
 
 6. Registers
@@ -405,8 +406,9 @@ be read before or after the change, in the same way as an SPI read.
 
 Calibration entries are written and read over SPI space 1. A write is taken
 into a pclk register and acknowledged at once. It is written into the
-memory within one frame (5.12 us), and the lanes use the new value from the
-first pair of that pixel after the write has landed. CAL_PENDING is 1 until
+memory within one frame (5.12 us) while frames run, or in the next free cycle.
+It is written in the lanes' own read of its word whenever that read comes
+first, so that pair already uses the new value. CAL_PENDING is 1 until
 then. A second calibration write that arrives while one is pending is refused
 and sets ERRORS.CAL_REFUSED.
 
@@ -420,11 +422,13 @@ The memories are tested in four groups: the calibration memory with banks 0
 and 1, then banks 2 and 3, banks 4 and 5, and banks 6 and 7. The test takes
 about 45,000 cycles. ``mbist_done`` rises when it ends, and ``mbist_fail``
 with it if any memory failed. MBIST_RESULT names the failing memories.
-``mbist_done`` and ``mbist_fail`` stay until the next MBIST command or reset.
+``mbist_done`` and ``mbist_fail`` stay until the next MBIST command or chip
+reset.
 
 The self-test overwrites the histograms and the calibration memory. Frames
-must not be sent while it runs; pairs are ignored. A calibration and a clear
-must follow it.
+must not be sent while it runs. Pairs are ignored, and a frame in progress
+when it starts is dropped without being counted. The receiver waits for the
+next ``pix_sof`` after the test. A calibration and a clear must follow it.
 
 11. Ordering summary
 ====================

@@ -1,0 +1,154 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Keta-SFP design review findings and their coverage
+.. ----------------------------------------------------------------------
+
+==========================
+Keta-SFP design review
+==========================
+
+1. Findings
+===========
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it and recomputing its budgets. Each
+finding holds a failing case that was shown step by step. Findings R1 to R10
+come from that review, and C1 to C3 are further cases found after it. The
+fixes are part of the Keta-SFP specification.
+
+The findings, their severity, the fix and the run or check that covers each are
+listed in the table below. Bench runs are named as in the testbench, and
+sign-off checks by their names in the sign-off report.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An SPI write flips the request toggle on its last sck edge and the host
+       raises ``spi_cs_n`` 25 ns later. With the whole sck domain reset by
+       ``spi_cs_n``, the held word and toggle were cleared before ``pclk`` took
+       them, and the toggle's fall arrived as a second request of reset
+       values.
+     - high
+     - ``spi_cs_n`` resets only the shifter. The toggle, held word and
+       acknowledge synchronizer are reset by ``rst_n`` alone, which changes
+       only while ``spi_cs_n`` is high. A transaction during a pending request
+       shifts out BUSY and is ignored.
+     - spi run (``spi_cs_n`` raised half an sck period after the last bit,
+       back-to-back transactions), resets run (each domain reset in each
+       cycle of the handshake), crossings check
+   * - R2
+     - A falling-edge MISO launch leaves 3.5 ns from the sck pin to the MISO
+       pin at 20 MHz, against 4.05 ns to 4.27 ns for the output pad into
+       10 pF and 0.7 ns for the sck input pad. Every read failed by 2 ns to
+       3 ns.
+     - high
+     - MISO is launched on the rising edge for the next rising edge, which
+       leaves 28.5 ns. The first read bit leaves on the last dummy bit.
+     - timing check on ``spi_miso`` in func and mbist at the slow and fast
+       corners, spi run
+   * - R3
+     - With frames back to back the lanes read the calibration macro in every
+       cycle, so a calibration write waiting for a free cycle waited as long as
+       the front end streamed and blocked all SPI traffic behind it.
+     - high
+     - The write is taken into a ``pclk`` register and acknowledged at once,
+       then written as a write-through in the lanes' read of that word, or in
+       a free cycle. A second pending write is refused and flagged.
+     - calibration run (writes and reads during continuous frames, the first
+       frame that uses the new value checked against the model)
+   * - R4
+     - Word W holds 500. Update A reads W at t-1, a clear writes 0 to W at t,
+       and A writes 501 at t+1 from stale data, which matches neither order.
+     - medium
+     - A clear waits until any update of its bank that has read the same word
+       has written. An update in flight is counted before the clear.
+     - clear run (a clear in each cycle of an update to the same word, and a
+       clear during continuous frames checked against the model)
+   * - R5
+     - A dump starts a few cycles after its SPI command at a cycle the FPGA
+       cannot know, and every 26-bit pattern is a valid list record, so the
+       first dump word cannot be found.
+     - medium
+     - The dump waits until the list FIFO is empty, holds records back and
+       opens with a header whose energy field is 0, which no record has.
+     - dump run (a dump started during list-mode traffic, the output stream
+       parsed)
+   * - R6
+     - Hits 10, 6, 3 in a row give one event of 16 and the 3 is dropped. Hits
+       10, 5, 9 give two events, 15 and 14, with the 5 counted twice. Both
+       groups are connected and fit in a 1 x 3 box.
+     - medium
+     - None to the window, because the requirements fix 3x3 windows from row
+       buffers. The shared group is defined as the hits in the window of its
+       largest pixel, both cases are given as examples, and the window stays
+       a listed limit.
+     - shapes run (both cases, L-shaped and 2 x 2 groups, checked against the
+       model)
+   * - R7
+     - March C- on all nine macros at once draws about 885 pJ a cycle of SRAM
+       energy against about 170 pJ at full load, from the typical SRAM
+       Liberty, so the IR check at full load never covered the heaviest mode.
+     - medium
+     - MBIST tests two banks at a time, with the calibration macro in the
+       first group (about 20 mW of SRAM power per pair of banks).
+     - mbist run on the final netlist, power ratios script on the MBIST
+       activity, held under full-load power
+   * - R8
+     - At a 3.2 mm die each pad row is 3,200 um less 280 um and 360 um, which
+       is 2,560 um, exactly the 32 east pads with no room for the fillers
+       that the supply pads need.
+     - medium
+     - The die is 3,250 um, derived by the pad script from the pad count and
+       the fillers. The core stays about 2.37 mm at 52%.
+     - drc check of the pad ring, floorplan check in CI
+   * - R9
+     - sg13g2_slgcp_1 reaches the 150 ps clock-pin slew limit at about 35 fF.
+       Eight read-data flops spread along 110 um of a bank's A_DOUT edge load
+       it with about 38 fF.
+     - low
+     - A gate drives at most six flops where they are spread along a macro
+       edge, or drives a buffer.
+     - clocks check (clock-pin slew), electrical check, clock tree
+       measurement script
+   * - R10
+     - Four bank rows, two 200 um channels and the halos take about 1,826 um,
+       and with a 550 um north band that overran a core of about 2,367 um.
+       The core centre, where the clock root was planned, fell on a bank.
+     - low
+     - The north band takes the rest of the core height, about 540 um, the
+       macro origins are derived from the core height in the script, and the
+       clock root sits in the middle of the upper bank channel.
+     - floorplan check in CI, clock tree measurement script, placed layout
+       picture
+   * - C1
+     - In test mode the SPI flops and the core flops share ``pclk``, but no
+       mode timed the capture paths between them. Shift mode held
+       ``scan_en`` at 1 and func mode applied the crossing exceptions.
+     - medium
+     - Shift mode leaves ``scan_en`` free, so that both scan-input and capture
+       paths are timed, and applies no functional crossing exceptions.
+     - timing check in shift at the slow and fast corners, crossings check
+   * - C2
+     - A histogram clear that took every free bank slot during frames left the
+       queues too few slots, so updates were dropped while the sweep ran.
+     - medium
+     - The clear writes one word per bank every eight cycles and leaves the
+       other slots to the queues. The sweep takes 8,192 cycles.
+     - clear run (a clear during full load that must drop nothing)
+   * - C3
+     - The SPI BUSY status was taken from the acknowledge synchronizer at the
+       start of a transaction. ``spi_sck`` does not run between transactions,
+       so the synchronizer still showed a request that had been acknowledged,
+       and the transaction was reported BUSY and ignored.
+     - high
+     - BUSY and NOT_READY are decided on the third sck edge, after two edges
+       of the synchronizer.
+     - spi run (a transaction at the minimum ``spi_cs_n`` high time after a
+       write, and one during a pending read), crossings check

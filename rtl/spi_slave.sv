@@ -1,0 +1,171 @@
+// ----------------------------------------------------------------------
+// spi_slave.sv
+// SPI mode 0 shifter and command decode
+// ----------------------------------------------------------------------
+
+module spi_slave (
+    input  wire         spi_clock,
+    input  wire         shifter_rst_n,
+    input  wire         spi_mosi,
+    output logic        spi_miso,
+    input  wire         chip_ready,
+    input  wire         error_flag,
+    input  wire         pending,
+    input  wire  [31:0] read_data,
+    output wire         handover,
+    output wire         handover_write,
+    output wire  [1:0]  handover_space,
+    output wire         handover_reserved,
+    output wire  [15:0] handover_address,
+    output wire  [31:0] handover_data
+);
+
+    // ------------------------------------------------------------------
+    // Transaction positions (bit counter before the edge)
+    // ------------------------------------------------------------------
+
+    localparam logic [7:0] COUNT_BUSY         = 8'd2;
+    localparam logic [7:0] COUNT_NOT_READY    = 8'd3;
+    localparam logic [7:0] COUNT_ERROR        = 8'd4;
+    localparam logic [7:0] COUNT_STATUS_END   = 8'd5;
+    localparam logic [7:0] COUNT_COMMAND      = 8'd7;
+    localparam logic [7:0] COUNT_ADDRESS      = 8'd23;
+    localparam logic [7:0] COUNT_WRITE        = 8'd55;
+    localparam logic [7:0] COUNT_LOAD_SHORT   = 8'd30;
+    localparam logic [7:0] COUNT_LOAD_LONG    = 8'd134;
+    localparam logic [7:0] COUNT_LAST         = 8'd255;
+
+    logic [7:0]  bit_count;
+    logic [31:0] shift_data;
+    logic [7:0]  command;
+    logic [15:0] address;
+    logic        busy_status;
+    logic        not_ready_status;
+    logic        ready_synced;
+    logic        error_synced;
+
+    wire         reading   = command[7];
+    wire [7:0]   load_count = (command[5:4] == 2'd1) ? COUNT_LOAD_LONG : COUNT_LOAD_SHORT;
+    wire         refused   = busy_status || not_ready_status;
+
+    wire         at_busy    = bit_count == COUNT_BUSY;
+    wire         at_command = bit_count == COUNT_COMMAND;
+    wire         at_address = bit_count == COUNT_ADDRESS;
+    wire         at_write   = bit_count == COUNT_WRITE;
+    wire         at_load    = reading && bit_count == load_count;
+    wire         status_window = bit_count >= COUNT_BUSY && bit_count <= COUNT_STATUS_END;
+    wire         sending    = reading && bit_count > load_count && bit_count <= load_count + 8'd33;
+    wire         receiving  = bit_count <= COUNT_ADDRESS || (!reading && bit_count <= COUNT_WRITE);
+
+    // ------------------------------------------------------------------
+    // Status synchronizers
+    // ------------------------------------------------------------------
+
+    sync_2ff u_sync_ready (
+        .clock    (spi_clock),
+        .reset_n  (shifter_rst_n),
+        .data_in  (chip_ready),
+        .data_out (ready_synced)
+    );
+
+    sync_2ff u_sync_error (
+        .clock    (spi_clock),
+        .reset_n  (shifter_rst_n),
+        .data_in  (error_flag),
+        .data_out (error_synced)
+    );
+
+    // ------------------------------------------------------------------
+    // Bit counter
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge spi_clock or negedge shifter_rst_n) begin
+        if (!shifter_rst_n) begin
+            bit_count <= '0;
+        end else if (bit_count != COUNT_LAST) begin
+            bit_count <= bit_count + 8'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Shift register
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge spi_clock or negedge shifter_rst_n) begin
+        if (!shifter_rst_n) begin
+            shift_data <= '0;
+        end else if (at_load) begin
+            shift_data <= (refused || pending) ? 32'd0 : read_data;
+        end else if (sending) begin
+            shift_data <= {shift_data[30:0], 1'b0};
+        end else if (receiving) begin
+            shift_data <= {shift_data[30:0], spi_mosi};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Command decode
+    // ------------------------------------------------------------------
+
+    always_ff @(posedge spi_clock or negedge shifter_rst_n) begin
+        if (!shifter_rst_n) begin
+            busy_status      <= 1'b0;
+            not_ready_status <= 1'b0;
+        end else if (at_busy) begin
+            busy_status      <= pending;
+            not_ready_status <= !ready_synced;
+        end
+    end
+
+    always_ff @(posedge spi_clock or negedge shifter_rst_n) begin
+        if (!shifter_rst_n) begin
+            command <= '0;
+        end else if (at_command) begin
+            command <= {shift_data[6:0], spi_mosi};
+        end
+    end
+
+    always_ff @(posedge spi_clock or negedge shifter_rst_n) begin
+        if (!shifter_rst_n) begin
+            address <= '0;
+        end else if (at_address) begin
+            address <= {shift_data[14:0], spi_mosi};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // MISO
+    // ------------------------------------------------------------------
+
+    // BUSY is launched straight from the pending flag on the third edge,
+    // the same edge on which busy_status takes it.
+    always_ff @(posedge spi_clock or negedge shifter_rst_n) begin
+        if (!shifter_rst_n) begin
+            spi_miso <= 1'b0;
+        end else if (status_window || sending) begin
+            if (at_busy) begin
+                spi_miso <= pending;
+            end else if (bit_count == COUNT_NOT_READY) begin
+                spi_miso <= not_ready_status;
+            end else if (bit_count == COUNT_ERROR) begin
+                spi_miso <= error_synced;
+            end else if (sending) begin
+                spi_miso <= shift_data[31];
+            end else begin
+                spi_miso <= 1'b0;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Request hand-over
+    // ------------------------------------------------------------------
+
+    assign handover          = !refused && (reading ? at_address : at_write);
+    assign handover_write    = !reading;
+    assign handover_space    = command[5:4];
+    assign handover_reserved = command[6] || (command[3:0] != 4'd0);
+    assign handover_address  = reading ? {shift_data[14:0], spi_mosi} : address;
+    assign handover_data     = {shift_data[30:0], spi_mosi};
+
+endmodule

@@ -1,0 +1,91 @@
+// ----------------------------------------------------------------------
+// sram_bank.sv
+// Histogram bank macro wrapper with read register
+// ----------------------------------------------------------------------
+
+module sram_bank (
+    input  logic        pclk,
+    input  logic        rst_n,
+
+    input  logic        memory_enable,
+    input  logic        write_enable,
+    input  logic        read_enable,
+    input  logic [9:0]  address,
+    input  logic [63:0] write_data,
+    input  logic [63:0] bit_mask,
+    output logic [63:0] read_data,
+
+    input  logic        bist_enable,
+    input  logic        bist_memory_enable,
+    input  logic        bist_write,
+    input  logic        bist_read,
+    input  logic [9:0]  bist_address,
+    input  logic        bist_data
+);
+
+    // ------------------------------------------------------------------
+    // Macro
+    // ------------------------------------------------------------------
+
+    logic [63:0] macro_dout;
+
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank (
+        .A_CLK       (pclk),
+        .A_MEN       (memory_enable),
+        .A_WEN       (write_enable),
+        .A_REN       (read_enable),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        (bit_mask),
+        .A_BIST_CLK  (pclk),
+        .A_BIST_EN   (bist_enable),
+        .A_BIST_MEN  (bist_memory_enable),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_address),
+        .A_BIST_DIN  ({64{bist_data}}),
+        .A_BIST_BM   ({64{1'b1}})
+    );
+
+    // ------------------------------------------------------------------
+    // Read register
+    // ------------------------------------------------------------------
+
+    // The macro output settles 7.35 ns after the clock at the slow
+    // corner, so it is taken straight into this register with no logic.
+    logic read_start;
+    logic read_issued;
+
+    assign read_start = bist_enable ? (bist_memory_enable && bist_read) : (memory_enable && read_enable);
+
+    always_ff @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_issued <= 1'b0;
+        end else if (read_start || read_issued) begin
+            read_issued <= read_start;
+        end
+    end
+
+    always_ff @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= '0;
+        end else if (read_issued) begin
+            read_data <= macro_dout;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Enable checks
+    // ------------------------------------------------------------------
+
+    always @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+        end else begin
+            assert (!memory_enable || read_enable || write_enable);
+            assert (!bist_memory_enable || bist_read || bist_write);
+        end
+    end
+
+endmodule
