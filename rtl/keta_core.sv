@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module keta_core #(
-    parameter int QUEUE_DEPTH = 8
+    parameter int QUEUE_DEPTH = 16
 ) (
     input  wire        pclk,
     input  wire        rst_n_pad,

@@ -83,6 +83,23 @@ module mbist_ctrl (
     // Sequencer
     // ------------------------------------------------------------------
 
+    wire finishing = state == FINISH && wait_done;
+
+    // A start in the cycle after the end is ignored, so that mbist_done and
+    // mbist_fail never change on consecutive cycles. Their output paths are
+    // timed as two-cycle paths on that ground.
+    logic finished_last;
+
+    always_ff @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            finished_last <= 1'b0;
+        end else if (finishing || finished_last) begin
+            finished_last <= finishing;
+        end
+    end
+
+    wire accepted_start = mbist_start && !mbist_busy && !finished_last;
+
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             state        <= IDLE;
@@ -92,7 +109,7 @@ module mbist_ctrl (
             bist_address <= '0;
             bist_enable  <= '0;
             wait_done    <= 1'b0;
-        end else if (mbist_start || mbist_busy) begin
+        end else if (accepted_start || mbist_busy) begin
             case (state)
                 IDLE: begin
                     state     <= PREPARE;
@@ -163,7 +180,6 @@ module mbist_ctrl (
     // Busy, result and fail flags
     // ------------------------------------------------------------------
 
-    wire finishing = state == FINISH && wait_done;
 
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -171,7 +187,7 @@ module mbist_ctrl (
             mbist_done   <= 1'b0;
             mbist_fail   <= 1'b0;
             mbist_result <= '0;
-        end else if ((mbist_start && !mbist_busy) || finishing) begin
+        end else if (accepted_start || finishing) begin
             mbist_busy   <= !finishing;
             mbist_done   <= finishing;
             mbist_fail   <= finishing && bist_fail != 9'd0;
@@ -183,7 +199,7 @@ module mbist_ctrl (
         if (!rst_n) begin
             bist_clear <= 1'b0;
         end else if (mbist_start || bist_clear) begin
-            bist_clear <= mbist_start && !mbist_busy;
+            bist_clear <= accepted_start;
         end
     end
 
@@ -213,6 +229,11 @@ module mbist_ctrl (
     assert property (@(posedge pclk) disable iff (!rst_n)
         bist_enable == $past(bist_enable)
         || (mbist_busy && $past(mbist_busy) && bist_memory_enable == 9'd0 && $past(bist_memory_enable) == 9'd0));
+
+    // Status outputs hold for two cycles after a change
+    assert property (@(posedge pclk) disable iff (!rst_n)
+        ($past(mbist_done) == $past(mbist_done, 2) && $past(mbist_fail) == $past(mbist_fail, 2))
+        || (mbist_done == $past(mbist_done) && mbist_fail == $past(mbist_fail)));
 
     // BIST accesses only on enabled macros
     assert property (@(posedge pclk) disable iff (!rst_n)

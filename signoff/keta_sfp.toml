@@ -62,3 +62,12 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 workload = "test=workload"
 from_ns  = "load_start_ns"
 to_ns    = "load_end_ns"
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# Board drivers of every input, as in the SDC's set_driving_cell
+[[timing.port]]
+name   = ["*"]
+driver = "sg13g2_buf_4"

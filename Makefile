@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Keta-SFP build from RTL to hand-off views
+# ----------------------------------------------------------------------
+
+SHELL       := /usr/bin/env bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 4
+
+BUILD_DIR   ?= $(CURDIR)/build/keta_sfp
+LOG_DIR      = $(BUILD_DIR)/logs
+REPORT_DIR   = $(BUILD_DIR)/reports
+
+OPENROAD     = openroad -exit -no_init -threads $(NUM_CORES)
+
+export PROJECT_DIR := $(CURDIR)
+export BUILD_DIR NUM_CORES
+
+# The queue depth is set in the RTL, as keta_core's parameter default
+export QUEUE_DEPTH := $(shell sed -n 's/.*parameter int QUEUE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/keta_core.sv)
+
+# The stage scripts read the same settings from the environment.
+include flow/config.mk
+
+# ----------------------------------------------------------------------
+# Synthesis through ORFS
+# ----------------------------------------------------------------------
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(BUILD_DIR) \
+       RESULTS_DIR=$(BUILD_DIR) \
+       LOG_DIR=$(LOG_DIR) \
+       REPORTS_DIR=$(REPORT_DIR) \
+       OBJECTS_DIR=$(BUILD_DIR)/objects \
+       NUM_CORES=$(NUM_CORES)
+
+RTL_FILES   = $(wildcard rtl/*.sv)
+SYNTH_FILES = flow/config.mk flow/synth/synth.tcl constraints/keta_sfp.sdc
+SRAM_VIEWS  = $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_TYP_LIBS)
+
+.PHONY: all synth synth_report check_sdc early floorplan place cts route finish handoff clean
+
+all: finish
+
+synth: $(BUILD_DIR)/1_synth.odb $(REPORT_DIR)/synth_summary.txt
+
+# Run-time SRAM views, with A_DOUT max_capacitance given in pF
+$(SRAM_LIB_DIR)/%.lib: $(KIT_DIR)/lib/%.lib
+	mkdir -p $(@D)
+	( echo "/* Run-time copy of $(notdir $<), written by the Makefile: max_capacitance in pF */"; \
+	  sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< ) > $@
+	grep -q "max_capacitance : 0.064" $@
+
+$(BUILD_DIR)/1_synth.odb: $(RTL_FILES) $(SYNTH_FILES) $(SRAM_VIEWS)
+	mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	cp $(BUILD_DIR)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+
+$(REPORT_DIR)/synth_summary.txt: $(BUILD_DIR)/1_synth.odb flow/synth/report_synth.tcl
+	$(OPENROAD) flow/synth/report_synth.tcl 2>&1 | tee $(LOG_DIR)/1_3_report.log
+
+synth_report: $(REPORT_DIR)/synth_summary.txt
+
+# ----------------------------------------------------------------------
+# Constraints on the synthesized netlist
+# ----------------------------------------------------------------------
+
+MODES = func shift mbist flow
+
+# A pattern that matches nothing is only a warning in OpenSTA, so the log
+# is searched for one.
+check_sdc: $(BUILD_DIR)/1_synth.odb
+	for mode in $(MODES); do \
+	    SIGNOFF_MODE=$$mode $(OPENROAD) flow/synth/check_sdc.tcl \
+	        2>&1 | tee $(LOG_DIR)/1_4_sdc_$$mode.log || exit 1; \
+	    ! grep -E "(WARNING|ERROR) STA" $(LOG_DIR)/1_4_sdc_$$mode.log || exit 1; \
+	done
+
+early: $(BUILD_DIR)/1_synth.odb
+	signoff run signoff/keta_sfp.toml --early $(BUILD_DIR)/1_synth.v
+
+# ----------------------------------------------------------------------
+# Physical stages
+# ----------------------------------------------------------------------
+
+# Each stage reads the previous database and writes its own.
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.odb flow/scripts/2_floorplan.tcl
+	$(OPENROAD) flow/scripts/2_floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb flow/scripts/3_place.tcl
+	$(OPENROAD) flow/scripts/3_place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
+
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/scripts/4_cts.tcl
+	$(OPENROAD) flow/scripts/4_cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/scripts/5_route.tcl
+	$(OPENROAD) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/scripts/6_finish.tcl
+	$(OPENROAD) flow/scripts/6_finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place:     $(BUILD_DIR)/3_place.odb
+cts:       $(BUILD_DIR)/4_cts.odb
+route:     $(BUILD_DIR)/5_route.odb
+finish:    $(BUILD_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+handoff: $(BUILD_DIR)/6_final.odb flow/scripts/7_handoff.tcl
+	$(OPENROAD) flow/scripts/7_handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff.log
+
+clean:
+	rm -rf $(BUILD_DIR)
