@@ -60,15 +60,24 @@
     "files": [
       "tb/keta_sfp_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=random",
+      "+test=shapes",
+      "+test=spi",
+      "+test=calibration",
+      "+test=dump",
+      "+test=clear",
+      "+test=resets",
+      "+test=mbist",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
