@@ -24,6 +24,48 @@ export QUEUE_DEPTH := $(shell sed -n 's/.*parameter int QUEUE_DEPTH *= *\([0-9]*
 # The stage scripts read the same settings from the environment.
 include flow/config.mk
 
+RTL_FILES   = $(wildcard rtl/*.sv)
+SYNTH_FILES = flow/config.mk flow/synth/synth.tcl constraints/keta_sfp.sdc
+SRAM_VIEWS  = $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_TYP_LIBS)
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A fresh checkout gives every file a new date, so each stage depends on a
+# stamp that holds the checksum of its inputs. The stamp is rewritten only
+# when that checksum changes, and a kept build folder is then reused.
+STAMP_DIR = $(BUILD_DIR)/stamps
+
+define stamp
+	@mkdir -p $(STAMP_DIR)
+	@cat $(sort $(1)) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+LOAD_FILES   = flow/config.mk flow/scripts/load.tcl constraints/keta_sfp.sdc
+
+$(STAMP_DIR)/synth.md5: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_FILES) flow/synth/report_synth.tcl)
+
+$(STAMP_DIR)/floorplan.md5: FORCE
+	$(call stamp,$(STAMP_DIR)/synth.md5 $(LOAD_FILES) $(wildcard flow/scripts/2_*.tcl))
+
+$(STAMP_DIR)/place.md5: FORCE
+	$(call stamp,$(STAMP_DIR)/floorplan.md5 $(LOAD_FILES) $(wildcard flow/scripts/3_*.tcl) flow/scripts/scan_stitch.tcl flow/scripts/layout_image.py)
+
+$(STAMP_DIR)/cts.md5: FORCE
+	$(call stamp,$(STAMP_DIR)/place.md5 $(LOAD_FILES) $(wildcard flow/scripts/4_*.tcl flow/scripts/cts_*.tcl))
+
+$(STAMP_DIR)/route.md5: FORCE
+	$(call stamp,$(STAMP_DIR)/cts.md5 $(LOAD_FILES) $(wildcard flow/scripts/5_*.tcl))
+
+$(STAMP_DIR)/finish.md5: FORCE
+	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) $(wildcard flow/scripts/6_*.tcl flow/scripts/*.py))
+
 # ----------------------------------------------------------------------
 # Synthesis through ORFS
 # ----------------------------------------------------------------------
@@ -37,11 +79,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        OBJECTS_DIR=$(BUILD_DIR)/objects \
        NUM_CORES=$(NUM_CORES)
 
-RTL_FILES   = $(wildcard rtl/*.sv)
-SYNTH_FILES = flow/config.mk flow/synth/synth.tcl constraints/keta_sfp.sdc
-SRAM_VIEWS  = $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_TYP_LIBS)
 
-.PHONY: all synth synth_report check_sdc early floorplan place cts route finish handoff clean
+.PHONY: all synth synth_report check_sdc early floorplan place cts route finish handoff clean ci ci_model ci_function ci_flow
 
 all: finish
 
@@ -54,13 +93,13 @@ $(SRAM_LIB_DIR)/%.lib: $(KIT_DIR)/lib/%.lib
 	  sed -e 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< ) > $@
 	grep -q "max_capacitance : 0.064" $@
 
-$(BUILD_DIR)/1_synth.odb: $(RTL_FILES) $(SYNTH_FILES) $(SRAM_VIEWS)
+$(BUILD_DIR)/1_synth.odb: $(STAMP_DIR)/synth.md5 $(SRAM_VIEWS)
 	mkdir -p $(LOG_DIR) $(REPORT_DIR)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(BUILD_DIR)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
 
-$(REPORT_DIR)/synth_summary.txt: $(BUILD_DIR)/1_synth.odb flow/synth/report_synth.tcl
+$(REPORT_DIR)/synth_summary.txt: $(BUILD_DIR)/1_synth.odb
 	$(OPENROAD) flow/synth/report_synth.tcl 2>&1 | tee $(LOG_DIR)/1_3_report.log
 
 synth_report: $(REPORT_DIR)/synth_summary.txt
@@ -88,19 +127,19 @@ early: $(BUILD_DIR)/1_synth.odb
 # ----------------------------------------------------------------------
 
 # Each stage reads the previous database and writes its own.
-$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.odb flow/scripts/2_floorplan.tcl
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.odb $(STAMP_DIR)/floorplan.md5
 	$(OPENROAD) flow/scripts/2_floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
 
-$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb flow/scripts/3_place.tcl
+$(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/2_floorplan.odb $(STAMP_DIR)/place.md5
 	$(OPENROAD) flow/scripts/3_place.tcl 2>&1 | tee $(LOG_DIR)/3_place.log
 
-$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb flow/scripts/4_cts.tcl
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
 	$(OPENROAD) flow/scripts/4_cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
-$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb flow/scripts/5_route.tcl
+$(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMP_DIR)/route.md5
 	$(OPENROAD) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb flow/scripts/6_finish.tcl
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/finish.md5
 	$(OPENROAD) flow/scripts/6_finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -115,6 +154,25 @@ finish:    $(BUILD_DIR)/6_final.odb
 
 handoff: $(BUILD_DIR)/6_final.odb flow/scripts/7_handoff.tcl
 	$(OPENROAD) flow/scripts/7_handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff.log
+
+# ----------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------
+
+SIGNOFF_OUT = $(CURDIR)/build/signoff
+CI_CORES   ?= 8
+
+ci: ci_model ci_function ci_flow
+
+ci_model:
+	python3 -m pytest -q tests/test_model.py
+
+ci_function:
+	signoff run signoff/keta_sfp.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
+
+ci_flow: place check_sdc
+	signoff run signoff/keta_sfp.toml --early $(BUILD_DIR)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_early
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --chains $(REPORT_DIR)/scan_chains.rpt
 
 clean:
 	rm -rf $(BUILD_DIR)

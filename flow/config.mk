@@ -75,7 +75,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export CLOCK_GATE_CELL     = sg13g2_slgcp_1
 export CLOCK_GATE_PORTS    = GATE:CLK:GCLK
 export CLOCK_GATE_TEST_PIN = SCE
-export TEST_MODE_NET       = u_core.test_mode
+export SCAN_ENABLE_NET     = u_core.scan_en
 
 # ----------------------------------------------------------------------
 # Floorplan

@@ -9,22 +9,22 @@ import os
 import re
 import sys
 
-UTILIZATION_TARGET = 52.0
+UTILIZATION_TARGET    = 52.0
 UTILIZATION_TOLERANCE = 4.0
-HALO_UM = 20.0
-EAST_STRIP_UM = 60.0
-CHANNEL_UM = 200.0
-CHAIN_COUNT = 8
-BANK = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-CAL = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+HALO_UM               = 20.0
+EAST_STRIP_UM         = 60.0
+CHANNEL_UM            = 200.0
+CHAIN_COUNT           = 8
+BANK                  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+CAL                   = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+SIGNAL_LAYERS         = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Port sides from the pad plan
 SIDES = [
-    (r"pix_b\[", "N"),
-    (r"pix_|pclk$", "W"),
-    (r"out_", "E"),
-    (r"spi_|rst_n$|test_mode$|scan_en$|mbist_", "S"),
+    (r"pix_b\[",                                  "N"),
+    (r"pix_|pclk$",                               "W"),
+    (r"out_",                                     "E"),
+    (r"spi_|rst_n$|test_mode$|scan_en$|mbist_",   "S"),
 ]
 
 failures = []
@@ -190,6 +190,11 @@ def main():
     core = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[3] for r in design["rows"]))
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / um ** 2
+    die = design["die"]
+    check(die[2] - die[0] == die[3] - die[1], "die is square (%.1f x %.1f um)"
+          % ((die[2] - die[0]) / um, (die[3] - die[1]) / um))
+    check(abs((core[2] - core[0]) - (core[3] - core[1])) <= 3.78 * um,
+          "core is square within a row (%.2f x %.2f um)" % ((core[2] - core[0]) / um, (core[3] - core[1]) / um))
     cell_area = macro_area = 0.0
     unknown = set()
     for name, component in design["components"].items():
@@ -279,7 +284,6 @@ def main():
               "%s sits above the bank stack" % name)
 
     # Pin sides of every signal port
-    die = design["die"]
     middle_x, middle_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
     for port, (layers, place) in sorted(design["pins"].items()):
         wanted = next((side for pattern, side in SIDES if re.match(pattern, port)), None)

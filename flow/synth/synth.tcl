@@ -52,11 +52,12 @@ set gate_pin  $::env(CLOCK_GATE_TEST_PIN)
 
 clockgate -pos $gate_cell {*}[split $::env(CLOCK_GATE_PORTS) " "]
 
-# The test enable goes to the core's test_mode net, so that every gated
-# register shifts in test mode. Tying it low would stop the chains.
-set test_nets [tee -q -s result.string select -list w:$::env(TEST_MODE_NET)]
+# The test enable goes to the core's scan_en net, so that every gated
+# register shifts while scan_en is high and the gates keep their function
+# in capture. Tying it low would stop the chains.
+set test_nets [tee -q -s result.string select -list w:$::env(SCAN_ENABLE_NET)]
 if {[llength $test_nets] != 1} {
-    error "test mode net $::env(TEST_MODE_NET) matches [llength $test_nets] wires"
+    error "scan enable net $::env(SCAN_ENABLE_NET) matches [llength $test_nets] wires"
 }
 set test_net [lindex [split [lindex $test_nets 0] /] end]
 

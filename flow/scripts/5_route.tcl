@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------
+# 5_route.tcl
+# Global route, antennas, fill cells and detailed route
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+# Run time and peak memory of the session so far
+proc report_usage {step start} {
+    set status [open /proc/[pid]/status]
+    set peak_kb 0
+    foreach line [split [read $status] \n] {
+        if {[regexp {^VmHWM:\s+(\d+)} $line -> peak_kb]} {
+            break
+        }
+    }
+    close $status
+    puts [format "%-20s %6d s   peak memory %5.2f GB" $step \
+              [expr {[clock seconds] - $start}] [expr {$peak_kb / 1048576.0}]]
+}
+
+set session_start [clock seconds]
+
+# ----------------------------------------------------------------------
+# Database and corners
+# ----------------------------------------------------------------------
+
+# Hold is reported at the fast corner, so a stage run on its own loads
+# both corners before the database.
+if {[[ord::get_db] getChip] eq "NULL"} {
+    define_corners slow fast
+    foreach lib [env_or SLOW_LIB_FILES ""] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [env_or FAST_LIB_FILES ""] {
+        read_liberty -corner fast $lib
+    }
+    if {[env_or SLOW_LIB_FILES ""] eq ""} {
+        read_liberty -corner slow $::kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+        read_liberty -corner slow $::kit_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+        read_liberty -corner fast $::kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+        read_liberty -corner fast $::kit_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+        foreach master $::sram_masters {
+            read_liberty -corner slow [runtime_view $::kit_dir/lib/${master}_slow_1p08V_125C.lib]
+            read_liberty -corner fast [runtime_view $::kit_dir/lib/${master}_fast_1p32V_m55C.lib]
+        }
+    }
+    read_db $::results_dir/4_cts.odb
+}
+
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set report_file $::reports_dir/5_route.rpt
+file delete $report_file
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+set bottom_layer [env_or MIN_ROUTING_LAYER Metal2]
+set top_layer    [env_or MAX_ROUTING_LAYER Metal5]
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+# Metal2 carries the cells' pin access and is the slowest layer for the
+# detailed router, so global route leaves most of its tracks free.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ----------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------
+
+set step_start [clock seconds]
+pin_access
+report_usage "pin access" $step_start
+
+# Without -allow_congestion the router stops here on any overflow, so
+# detailed routing only ever starts from clean guides.
+set step_start [clock seconds]
+utl::teeFileAppendBegin $report_file
+global_route \
+    -congestion_iterations 30 \
+    -congestion_report_file $::reports_dir/5_route_congestion.rpt \
+    -verbose
+utl::teeFileEnd
+report_usage "global route" $step_start
+
+# ----------------------------------------------------------------------
+# Timing at global route
+# ----------------------------------------------------------------------
+
+set step_start [clock seconds]
+estimate_parasitics -global_routing
+
+utl::teeFileAppendBegin $report_file
+puts "timing at global route, estimated parasitics"
+foreach corner [sta::scenes] {
+    foreach delay {max min} {
+        puts "corner $corner, $delay paths"
+        report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end -digits 3
+    }
+}
+report_worst_slack -max -digits 3
+report_tns         -max -digits 3
+report_worst_slack -min -digits 3
+report_tns         -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+utl::teeFileEnd
+report_usage "timing report" $step_start
+
+# ----------------------------------------------------------------------
+# Antenna repair
+# ----------------------------------------------------------------------
+
+# The diodes are legalized and their nets rerouted incrementally, and
+# the repair is repeated until check_antennas finds nothing or the
+# rounds run out.
+set step_start [clock seconds]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+utl::teeFileAppendBegin $report_file
+set antenna_nets [check_antennas -report_file $::reports_dir/5_route_antennas_global.rpt]
+utl::teeFileEnd
+report_usage "antenna repair" $step_start
+
+# ----------------------------------------------------------------------
+# Fill cells
+# ----------------------------------------------------------------------
+
+# Plain fill only. The kit's decap cells break M1.b beside some cells.
+set step_start [clock seconds]
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+report_usage "fill cells" $step_start
+
+# ----------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------
+
+set step_start [clock seconds]
+set drc_report $::reports_dir/5_route_drc.rpt
+file delete $drc_report
+detailed_route \
+    -bottom_routing_layer Metal1 \
+    -top_routing_layer    $top_layer \
+    -output_drc           $drc_report \
+    -output_maze          $::results_dir/5_route_maze.log \
+    -drc_report_iter_step 5 \
+    -save_guide_updates \
+    -verbose 1
+report_usage "detailed route" $step_start
+
+# ----------------------------------------------------------------------
+# Route checks
+# ----------------------------------------------------------------------
+
+if {![file exists $drc_report]} {
+    error "detailed route wrote no violation report"
+}
+set input [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $input]]
+close $input
+
+utl::teeFileAppendBegin $report_file
+set antenna_nets [check_antennas -report_file $::reports_dir/5_route_antennas.rpt]
+puts "detailed route violations $violations"
+puts "antenna violations after detailed route $antenna_nets"
+report_design_area
+utl::teeFileEnd
+
+save_stage 5_route.odb
+report_usage "route stage" $session_start
+
+if {$violations > 0} {
+    error "detailed route left $violations violations, see $drc_report"
+}
