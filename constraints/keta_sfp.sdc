@@ -57,7 +57,7 @@ if {$mode ne "shift"} {
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
-} else {
+} elseif {$mode ne "shift"} {
     # Before the tree an ideal out_clk would leave out its own output pad,
     # which delays it as much as the data pads delay the bus. The pad's
     # delay into 10 pF at the slow corner stands in until clocks propagate.

@@ -328,9 +328,10 @@ In ``func`` the macros' BIST enables are held at 0 and both clocks run at
 their full rates. In ``mbist`` the BIST enables are 1, so the paths from
 ``mbist_ctrl`` through the BIST pins are timed at 100 MHz.
 
-In ``shift`` the clock mux feeds ``pclk`` to the ``spi_sck``-domain flops, the
-clock-gate test enables are on and the resets come from ``rst_n``, so every
-chain shifts on ``pclk``. ``scan_en`` is left free, so that both the scan-input
+In ``shift`` the clock mux feeds ``pclk`` to the ``spi_sck``-domain flops and
+the resets come from ``rst_n``. The clock gates' test enables follow
+``scan_en``, so every gate is open while the chains shift and keeps its
+function in the capture cycle. Every chain therefore shifts on ``pclk``. ``scan_en`` is left free, so that both the scan-input
 paths and the capture paths are timed at 25 MHz. The SPI flops and the core
 flops then share ``pclk``, and no functional crossing exception applies to the
 paths between them. ``sck`` clocks no chain in this mode, which is why its
@@ -632,7 +633,8 @@ RTL and the flow.
 
 * Clock gates are not instantiated in the RTL. Register enables are written as
   plain conditions and mapped to sg13g2_slgcp_1 at synthesis, with the test
-  enable (SCE) driven by ``test_mode``.
+  enable (SCE) driven by ``scan_en``. The gates are then open while the
+  chains shift, and the enable logic is still seen in capture.
 * The SPI status bits BUSY and NOT_READY are decided on the third rising edge
   of ``spi_sck`` of a transaction. The acknowledge synchronizer has then had
   two edges, because ``spi_sck`` does not run between transactions.
