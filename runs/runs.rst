@@ -1,0 +1,40 @@
+.. ----------------------------------------------------------------------
+.. runs.rst
+.. Keta-SFP run table
+.. ----------------------------------------------------------------------
+
+====================
+Keta-SFP run table
+====================
+
+1. Runs
+=======
+
+Each run below was made from the commit named in its row, on 15 cores with
+the thread count given. Slack is at slow_1p08V_125C in the mode named, with
+5% OCV and 0.3 ns setup uncertainty. Figures before the clock tree use ideal
+clocks and placement parasitics. Records of the runs that decided something
+are listed in section 2.
+
+.. table:: Runs
+
+   ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
+   Run  Commit   Stage reached   Mode    Cells      WNS (ns)  TNS (ns)  Hold      Ovfl   DRC    Area (um2)  Threads
+   ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
+   1    0b8c950  synthesis       flow    21,445     n/a       n/a       n/a       n/a    n/a    391,486     4
+   2    dfee09f  synthesis       flow    23,260     n/a       n/a       n/a       n/a    n/a    439,800     4
+   3    dfee09f  placement       flow    n/a        -2.565    -33.6     n/a       0      n/a    n/a         6
+   4    37a4183  placement       flow    26,618     -0.937    -170.8    n/a       0      n/a    549,471     4
+   5    37a4183  placement       func    26,618     -0.05     -0.05     n/a       0      n/a    549,471     4
+   ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
+
+Cells count standard cells only, without pads and macros. Area is standard
+cell area. Overflow is the global-route estimate after placement.
+
+2. Records
+==========
+
+The records below give cause, fix and the figures before and after.
+
+* ``001_queue_depth.rst``: first synthesis and the choice of QUEUE_DEPTH.
+* ``002_placement.rst``: first placement and the forwarded-clock estimate.
