@@ -7,9 +7,16 @@ include = "signoff/keta_sfp.limits.toml"
 design  = "design.json"
 patience = 4
 
+# A run on an earlier stage's database: signoff run ... -D stage=3_place
+[vars]
+stage      = "6_final"
+power_run  = "test=workload"
+power_from = "load_start_ns"
+power_to   = "load_end_ns"
+
 [files]
 synth = "build/keta_sfp/1_synth.v"
-odb   = "build/keta_sfp/6_final.odb"
+odb   = "build/keta_sfp/$stage.odb"
 gds   = "build/keta_sfp/6_final.gds"
 
 # ----------------------------------------------------------------------
@@ -58,10 +65,13 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # Power
 # ----------------------------------------------------------------------
 
+# The idle and partial-load ratios are measured by the same check on the
+# runs idle and partial (-D power_run=test=idle -D power_from=idle_start_ns
+# -D power_to=idle_end_ns), see scripts/power_ratio.py.
 [power]
-workload = "test=workload"
-from_ns  = "load_start_ns"
-to_ns    = "load_end_ns"
+workload = "$power_run"
+from_ns  = "$power_from"
+to_ns    = "$power_to"
 
 # ----------------------------------------------------------------------
 # Ports
@@ -71,3 +81,44 @@ to_ns    = "load_end_ns"
 [[timing.port]]
 name   = ["*"]
 driver = "sg13g2_buf_4"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core.u_reset_ctrl.u_sync_reset.*"]
+modes  = ["func", "mbist"]
+reason = "chip reset, released into pclk by its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*", "u_core.u_spi_sync.held_*", "u_core.u_spi_sync.request_toggle", "u_core.u_spi_sync.u_sync_acknowledge.*"]
+modes  = ["func", "mbist"]
+reason = "released into spi_sck without a synchronizer: spi_sck stops while spi_cs_n is high, and rst_n may change only then, which spi_sync asserts"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in test mode every asynchronous reset comes from rst_n directly, so that scan controls it; rst_n is held while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_spi_sync.request_toggle", "u_core.u_spi_sync.acknowledge_toggle", "u_core.u_regs.error_flag", "u_core.u_reset_ctrl.u_sync_reset.data_out"]
+reason = "request and acknowledge toggles, the ERRORS flag and the pclk reset state, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_sync.held_*"]
+to     = ["u_core.u_spi_sync.request_*"]
+reason = "request fields held from the request toggle until the acknowledge, taken into pclk when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_sync.read_data"]
+to     = ["u_core.u_spi_slave.shift_data"]
+reason = "read data held in pclk until the next request, loaded into the shifter after the synchronized acknowledge"
