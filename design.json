@@ -77,7 +77,7 @@
       "+test=clear",
       "+test=resets",
       "+test=mbist",
-      "+test=random +seed=2"
+      "+test=counts"
     ]
   },
   "spec": "doc/spec.rst",

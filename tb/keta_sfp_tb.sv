@@ -36,8 +36,11 @@ module keta_sfp_tb;
     localparam int STATUS_CAL_PENDING  = 5;
     localparam int STATUS_IN_FRAME     = 6;
 
-    localparam logic [25:0] DUMP_HEADER = 26'h3FF_0001;
-    localparam int          DUMP_WORDS  = 32768;
+    localparam logic [25:0] DUMP_HEADER  = 26'h3FF_0001;
+    localparam int          DUMP_WORDS   = 32768;
+    localparam int          CLEAR_CYCLES = 8192;
+
+    localparam logic [31:0] TEST_MODE_VALUE = 32'h0003_0123;
 
     // ------------------------------------------------------------------
     // Chip ports
@@ -120,15 +123,16 @@ module keta_sfp_tb;
     // ------------------------------------------------------------------
     // Entry 0 of every table is its length.
 
-    logic [31:0] setup_table   [0:15];
-    logic [47:0] cal_table     [0:1024];
-    logic [95:0] frame_table   [0:63];
-    logic [35:0] pixel_table   [0:8191];
-    logic [27:0] record_table  [0:4095];
-    logic [47:0] hist_table    [0:4095];
-    logic [47:0] final_table   [0:255];
-    logic [71:0] counter_table [0:31];
-    logic [71:0] reg_table     [0:31];
+    logic [31:0]  setup_table   [0:15];
+    logic [47:0]  cal_table     [0:1024];
+    logic [111:0] frame_table   [0:63];
+    logic [35:0]  pixel_table   [0:8191];
+    logic [27:0]  record_table  [0:4095];
+    logic [47:0]  hist_table    [0:4095];
+    logic [47:0]  final_table   [0:4095];
+    logic [71:0]  counter_table [0:31];
+    logic [71:0]  reg_table     [0:31];
+    int           pixel_first   [0:63];
 
     task automatic load_tables();
         string folder;
@@ -142,9 +146,21 @@ module keta_sfp_tb;
         $readmemh({folder, "counters.hex"}, counter_table);
         if (test_name == "spi")
             $readmemh({folder, "regs.hex"}, reg_table);
-        if (test_name == "dump")
+        if (test_name == "dump" || test_name == "counts")
             $readmemh({folder, "hist_final.hex"}, final_table);
+        index_pixels();
     endtask
+
+    // First pixel table entry of each frame entry
+    function automatic void index_pixels();
+        int next;
+        next = 1;
+        for (int f = 0; f < 64; f++) begin
+            while (next <= int'(pixel_table[0]) && int'(pixel_table[next][35:24]) < f)
+                next++;
+            pixel_first[f] = next;
+        end
+    endfunction
 
     logic [31:0] plain_control;
 
@@ -312,14 +328,12 @@ module keta_sfp_tb;
 
     int          driver_frame;
     int          driver_pair;
-    int          pixel_pointer;
     longint      first_pair_cycle;
     longint      last_pair_cycle;
 
     initial begin
         driver_frame     = -1;
         driver_pair      = -1;
-        pixel_pointer    = 1;
         first_pair_cycle = -1;
         last_pair_cycle  = -1;
     end
@@ -341,18 +355,24 @@ module keta_sfp_tb;
 
     // Frame number -1 sends an empty frame of 512 pairs
     task automatic send_frame(input int frame);
-        logic [95:0] word;
-        logic [7:0]  flags;
-        logic [31:0] state;
-        logic [13:0] raw [0:1];
-        int          pairs;
-        int          pixel_count;
-        word = (frame >= 0) ? frame_table[frame + 1] : 96'd512;
+        logic [111:0] word;
+        logic [7:0]   flags;
+        logic [31:0]  state;
+        logic [13:0]  raw [0:1];
+        int           pairs;
+        int           gap;
+        int           pixel_count;
+        int           pixel_pointer;
+        word = (frame >= 0) ? frame_table[frame + 1] : 112'd512;
         pairs = int'(word[11:0]);
+        gap = int'(word[23:12]);
         flags = word[31:24];
         state = word[95:64];
         pixel_count = int'(pixel_table[0]);
-        repeat (int'(word[23:12]))
+        pixel_pointer = (frame >= 0) ? pixel_first[frame] : pixel_count + 1;
+        if (flags[1])
+            gap = $urandom_range(0, gap);
+        repeat (gap)
             idle_cycle();
 
         for (int n = 0; n < pairs; n++) begin
@@ -370,7 +390,7 @@ module keta_sfp_tb;
                         state = xorshift(state);
                         raw[k] = word[61:48] + (state[13:0] & word[45:32]);
                     end
-                    if (pixel_pointer <= pixel_count && int'(pixel_table[pixel_pointer][33:24]) == frame
+                    if (pixel_pointer <= pixel_count && int'(pixel_table[pixel_pointer][35:24]) == frame
                         && int'(pixel_table[pixel_pointer][23:14]) == p) begin
                         raw[k] = pixel_table[pixel_pointer][13:0];
                         pixel_pointer++;
@@ -388,14 +408,13 @@ module keta_sfp_tb;
                 first_pair_cycle = cycle;
             last_pair_cycle = cycle;
         end
-
-        while (frame >= 0 && pixel_pointer <= pixel_count && int'(pixel_table[pixel_pointer][33:24]) == frame)
-            pixel_pointer++;
     endtask
 
+    // Each entry is sent as often as its repeat count
     task automatic send_frames(input int first, input int last);
         for (int f = first; f <= last; f++)
-            send_frame(f);
+            repeat (int'(frame_table[f + 1][111:96]))
+                send_frame(f);
         @(negedge pclk);
         pix_valid = 1'b0;
         pix_sof   = 1'b0;
@@ -423,7 +442,8 @@ module keta_sfp_tb;
     int     record_next;
     int     records_seen;
     int     records_dropped;
-    logic   dump_allowed;
+    int     dump_permits;
+    logic   dump_exact;
     logic   dump_active;
     int     dump_index;
     int     dumps_done;
@@ -435,7 +455,8 @@ module keta_sfp_tb;
         record_next     = 1;
         records_seen    = 0;
         records_dropped = 0;
-        dump_allowed    = 1'b0;
+        dump_permits    = 0;
+        dump_exact      = 1'b0;
         dump_active     = 1'b0;
         dump_index      = 0;
         dumps_done      = 0;
@@ -471,21 +492,27 @@ module keta_sfp_tb;
         end
     endfunction
 
+    // A dump after the traffic has drained is checked against the final table
+    function automatic logic [47:0] dump_expectation(input int index);
+        return dump_exact ? final_table[index] : hist_table[index];
+    endfunction
+
     function automatic void take_dump_word(input logic [25:0] word);
-        int     count;
-        longint key;
-        longint low;
-        longint high;
-        count = int'(hist_table[0]);
+        int          count;
+        logic [47:0] entry;
+        longint      low;
+        longint      high;
+        count = int'(dump_expectation(0));
         if (int'(word[25:16]) != dump_index / 32)
             fail($sformatf("dump word %0d has pixel %0d", dump_index, word[25:16]));
-        while (hist_pointer <= count && int'(hist_table[hist_pointer][46:32]) < dump_index)
+        while (hist_pointer <= count && int'(dump_expectation(hist_pointer)[46:32]) < dump_index)
             hist_pointer++;
         low = 0;
         high = 0;
-        if (hist_pointer <= count && int'(hist_table[hist_pointer][46:32]) == dump_index) begin
-            low  = longint'(hist_table[hist_pointer][31:16]);
-            high = longint'(hist_table[hist_pointer][15:0]);
+        entry = dump_expectation(hist_pointer);
+        if (hist_pointer <= count && int'(entry[46:32]) == dump_index) begin
+            low  = longint'(entry[31:16]);
+            high = longint'(entry[15:0]);
         end
         check_range($sformatf("dump count of pixel %0d bin %0d", dump_index / 32, dump_index % 32),
                     longint'(word[15:0]), low, high);
@@ -502,8 +529,10 @@ module keta_sfp_tb;
             if (dump_active) begin
                 take_dump_word(out_data);
             end else if (out_data == DUMP_HEADER) begin
-                if (!dump_allowed)
+                if (dump_permits == 0)
                     fail("dump header without a dump command");
+                else
+                    dump_permits--;
                 dump_active  = 1'b1;
                 dump_index   = 0;
                 hist_pointer = 1;
@@ -611,7 +640,7 @@ module keta_sfp_tb;
         int     dumps_before;
         longint started;
         dumps_before = dumps_done;
-        dump_allowed = 1'b1;
+        dump_permits = 1;
         started = cycle;
         reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP));
         while (dumps_done == dumps_before && cycle - started < 120000)
@@ -620,7 +649,7 @@ module keta_sfp_tb;
             fail($sformatf("dump did not finish, %0d words seen", dump_index));
         $display("dump of %0d counts took %0d cycles", DUMP_WORDS, cycle - started);
         wait_status_clear(STATUS_DUMP_BUSY, "dump");
-        dump_allowed = 1'b0;
+        dump_permits = 0;
     endtask
 
     task automatic check_hist_reads(input int from_final);
@@ -882,6 +911,32 @@ module keta_sfp_tb;
             end
         join
         send_frames(0, -1);
+
+        // Capture in test mode, where pclk clocks the SPI shifter and only
+        // rst_n resets it. The write is shifted in from the first pclk edge
+        // after the reset, with spi_cs_n already low.
+        spi_out = '0;
+        for (int i = 0; i < 16; i++)
+            spi_out[8 + i] = (i >= 8) && REG_BIN_CONFIG[15 - i];
+        for (int i = 0; i < 32; i++)
+            spi_out[24 + i] = TEST_MODE_VALUE[31 - i];
+        @(negedge pclk);
+        test_mode = 1'b1;
+        spi_cs_n  = 1'b0;
+        rst_n     = 1'b0;
+        #100;
+        @(negedge pclk);
+        rst_n = 1'b1;
+        for (int i = 0; i < 64; i++) begin
+            spi_mosi = spi_out[i];
+            @(negedge pclk);
+        end
+        wait_cycles(20);
+        @(negedge pclk);
+        spi_cs_n  = 1'b1;
+        test_mode = 1'b0;
+        #200;
+        reg_expect(REG_BIN_CONFIG, TEST_MODE_VALUE, "BIN_CONFIG written in test mode");
     endtask
 
     // ------------------------------------------------------------------
@@ -926,7 +981,7 @@ module keta_sfp_tb;
         int  dumps_before;
         start_chip(1'b1);
         dumps_before = dumps_done;
-        dump_allowed = 1'b1;
+        dump_permits = 1;
         fork
             send_frames(0, int'(setup_table[4]) - 1);
             begin
@@ -935,13 +990,17 @@ module keta_sfp_tb;
                 reg_expect(REG_STATUS, (32'd1 << STATUS_DUMP_BUSY) | (32'd1 << STATUS_IN_FRAME),
                            "STATUS while the dump runs");
                 reg_expect(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP), "CONTROL while the dump runs");
+
+                // Repeated command, ignored while the dump runs
+                reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP));
             end
         join
         for (int i = 0; i < 120 && dumps_done == dumps_before; i++)
             wait_cycles(1000);
         if (dumps_done == dumps_before)
             fail($sformatf("dump did not finish, %0d words seen", dump_index));
-        dump_allowed = 1'b0;
+        wait_status_clear(STATUS_DUMP_BUSY, "dump");
+        dump_permits = 0;
         wait_cycles(200);
         send_frames(int'(setup_table[4]), last_frame());
         drain();
@@ -972,6 +1031,89 @@ module keta_sfp_tb;
         wait_status_clear(STATUS_CLEAR_BUSY, "clear");
         run_dump();
         check_counters();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: large counts and queued updates
+    // ------------------------------------------------------------------
+    // Set-up words 3 and 4 are the frame entries that start the two dumps
+    // during frames. Words 5 to 8 are cells that end above 1,024 counts,
+    // as {pixel, bin, count}.
+
+    task automatic dump_during_frames(input int frame);
+        int          dumps_before;
+        int          step;
+        longint      started;
+        logic [47:0] entry;
+        logic [15:0] count;
+        wait_pair(frame, 0);
+        dumps_before = dumps_done;
+        dump_permits = 1;
+        reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP));
+        started = cycle;
+        reg_expect(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP), "CONTROL while the dump runs");
+
+        // Repeated command, ignored while the dump runs
+        reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP));
+
+        // Histogram reads take bank slots ahead of the queues
+        step = int'(final_table[0]) / 24;
+        for (int i = 1; i <= 24 && dumps_done == dumps_before; i++) begin
+            entry = final_table[i * step];
+            hist_read(entry[46:37], entry[36:32], count);
+            check_range($sformatf("count of pixel %0d bin %0d during the dump", entry[46:37], entry[36:32]),
+                        longint'(count), 0, longint'(entry[15:0]));
+        end
+
+        while (dumps_done == dumps_before && cycle - started < 120000)
+            wait_cycles(1);
+        if (dumps_done == dumps_before)
+            fail($sformatf("dump during frames did not finish, %0d words seen", dump_index));
+        $display("dump during frames took %0d cycles", cycle - started);
+        wait_status_clear(STATUS_DUMP_BUSY, "dump");
+        dump_permits = 0;
+    endtask
+
+    task automatic run_counts();
+        longint      clear_started;
+        logic [31:0] target;
+        logic [15:0] count;
+        power_on();
+        reg_write(REG_BIN_CONFIG, setup_table[1]);
+        calibrate();
+        plain_control = 32'd0;
+        clear_histograms();
+        clear_started = cycle;
+        plain_control = setup_table[2];
+        reg_write(REG_CONTROL, plain_control);
+        fork
+            send_frames(0, last_frame());
+            begin
+                // Repeated clear, ignored by the running sweep
+                wait_cycles(3000);
+                clear_histograms();
+                // Each status read returns about 300 cycles after it samples,
+                // so the sweep is seen to end up to about 650 cycles late.
+                wait_status_clear(STATUS_CLEAR_BUSY, "clear");
+                check_range("clear length in cycles", cycle - clear_started, CLEAR_CYCLES - 100, CLEAR_CYCLES + 800);
+
+                dump_during_frames(int'(setup_table[3]));
+                dump_during_frames(int'(setup_table[4]));
+            end
+        join
+        drain();
+
+        // Exact counts after the traffic has drained
+        dump_exact = 1'b1;
+        run_dump();
+        for (int i = 5; i <= 8; i++) begin
+            target = setup_table[i];
+            hist_read(target[30:21], target[20:16], count);
+            check_equal($sformatf("count of pixel %0d bin %0d", target[30:21], target[20:16]), {16'd0, count},
+                        {16'd0, target[15:0]});
+        end
+        check_counters();
+        $display("counts: %0d counts over %0d frame cycles", dump_sum, last_pair_cycle - first_pair_cycle + 1);
     endtask
 
     // ------------------------------------------------------------------
@@ -1154,6 +1296,7 @@ module keta_sfp_tb;
             "clear":       run_clear();
             "resets":      run_resets();
             "mbist":       run_mbist();
+            "counts":      run_counts();
             default:       fail({"unknown test ", test_name});
         endcase
         finish_run();
@@ -1161,7 +1304,11 @@ module keta_sfp_tb;
 
     // Watchdog
     initial begin
-        #8_000_000;
+        #1;
+        if (test_name == "counts")
+            #11_000_000;
+        else
+            #8_000_000;
         fail("watchdog: the run did not finish");
         finish_run();
     end

@@ -110,6 +110,20 @@ def test_layout_spreads_a_row_over_all_banks():
     assert banks == set(range(8))
     assert model.word_of(model.pixel_index(17, 31), 31) == (31 << 5) | (1 << 4) | (1 << 3) | 7
 
+
+def test_row_wrap_shares_a_bank_in_rows_3_and_7():
+    rows = [y for y in range(model.ROWS - 1)
+            if model.bank_of(model.pixel_index(31, y)) == model.bank_of(model.pixel_index(0, y + 1))]
+    assert rows == [3, 7, 11, 15, 19, 23, 27]
+
+
+def test_pairs_eight_apart_share_a_bank():
+    for y in range(model.ROWS):
+        for k in range(8):
+            first, _ = model.pair_pixels(16 * y + k)
+            second, _ = model.pair_pixels(16 * y + k + 8)
+            assert model.bank_of(first) == model.bank_of(second)
+
 # ----------------------------------------------------------------------
 # Records and dump stream
 # ----------------------------------------------------------------------
@@ -118,6 +132,16 @@ def test_layout_spreads_a_row_over_all_banks():
 def test_record_format():
     event = model.Event(model.pixel_index(3, 2), 1234, True)
     assert event.record() == (67 << 16) | (1234 << 1) | 1
+
+
+def test_count_saturates():
+    chip = model.Chip()
+    chip.counts[9][3] = model.COUNT_MAX - 1
+    event = model.Event(9, 40, False)
+    chip.base, chip.shift = 28, 2
+    assert chip.count_event(event) == 3
+    assert chip.count_event(event) == 3
+    assert chip.counts[9][3] == model.COUNT_MAX
 
 
 def test_dump_stream():

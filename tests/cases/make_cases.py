@@ -20,9 +20,12 @@ MASK32 = 0xFFFFFFFF
 # ----------------------------------------------------------------------
 # The bench builds every pair from the frame table: explicit pixels from
 # the pixel table win, pattern pixels (alternate pixels of alternate
-# rows) take the next xorshift32 value, every other pixel is 0.
+# rows) take the next xorshift32 value, every other pixel is 0. An entry
+# is sent as many times as its repeat count, and with the jitter flag its
+# gap is drawn at random up to the gap field on each repeat.
 
 FLAG_IDLE     = 1 << 0
+FLAG_JITTER   = 1 << 1
 FLAG_PATTERN  = 1 << 2
 FLAG_COLUMN   = 1 << 3
 FLAG_ROW      = 1 << 4
@@ -36,10 +39,13 @@ def xorshift32(state):
 
 
 class Frame:
-    def __init__(self, pairs=model.PAIRS, gap=0, idle=False, pattern=None, sparse=None, role="exact"):
+    def __init__(self, pairs=model.PAIRS, gap=0, idle=False, pattern=None, sparse=None, role="exact",
+                 repeats=1, jitter=False):
         self.pairs = pairs
         self.gap = gap
         self.idle = idle
+        self.repeats = repeats
+        self.jitter = jitter
         self.pattern = pattern
         self.sparse = dict(sparse or {})
         self.role = role
@@ -59,12 +65,13 @@ class Frame:
         return raws
 
     def word(self):
-        flags = FLAG_IDLE if self.idle else 0
+        flags = (FLAG_IDLE if self.idle else 0) | (FLAG_JITTER if self.jitter else 0)
         seed = low = mask = 0
         if self.pattern:
             column, row, seed, low, mask = self.pattern
             flags |= FLAG_PATTERN | (FLAG_COLUMN if column else 0) | (FLAG_ROW if row else 0)
-        return (seed << 64) | (low << 48) | (mask << 32) | (flags << 24) | (self.gap << 12) | self.pairs
+        return ((self.repeats << 96) | (seed << 64) | (low << 48) | (mask << 32) | (flags << 24)
+                | (self.gap << 12) | self.pairs)
 
 
 def pattern_frame(rng, low=400, mask=0x1FFF, gap=0, role="exact", phase=None):
@@ -127,7 +134,7 @@ class Expectation:
         if role in ("exact", "droppable", "optional", "during"):
             self.high[cell] = self.high.get(cell, 0) + 1
 
-    def add_frame(self, frame, calibration, role=None, event_role=None):
+    def add_frame(self, frame, calibration, role=None, event_role=None, events=None):
         role = role or frame.role
         if role == "ignored":
             return []
@@ -138,10 +145,16 @@ class Expectation:
             if frame.pairs > model.PAIRS:
                 self.add_counter(model.REG_FRAME_ERRORS, 1 << 16, 1 << 16)
             self.add_counter(model.REG_FRAME_COUNT, 1, 1)
-        events = model.find_events(model.frame_energies(frame.raws(), calibration))
+        if events is None:
+            events = model.find_events(model.frame_energies(frame.raws(), calibration))
         for event in events:
             self.add_event(event, event_role(event) if event_role else role)
         return events
+
+    def add_frames(self, frame, calibration):
+        events = None
+        for _ in range(frame.repeats):
+            events = self.add_frame(frame, calibration, events=events)
 
     def clear_histograms(self):
         self.low = {}
@@ -168,7 +181,7 @@ def write_table(folder, name, digits, entries, script_note):
 
 # Table sizes of the bench
 LIMITS = {"setup.hex": 15, "cal.hex": 1024, "frames.hex": 63, "pixels.hex": 8191, "records.hex": 4095,
-          "hist.hex": 4095, "hist_final.hex": 255, "counters.hex": 31, "regs.hex": 31}
+          "hist.hex": 4095, "hist_final.hex": 4095, "counters.hex": 31, "regs.hex": 31}
 
 
 def write_case(name, setup, calibration_writes, frames, expectation, extra_hist=None, regs=None):
@@ -177,7 +190,7 @@ def write_case(name, setup, calibration_writes, frames, expectation, extra_hist=
     note = f"run {name}"
     write_table(folder, "setup.hex", 8, setup, note)
     write_table(folder, "cal.hex", 12, [(p << 32) | entry for p, entry in calibration_writes], note)
-    write_table(folder, "frames.hex", 24, [f.word() for f in frames], note)
+    write_table(folder, "frames.hex", 28, [f.word() for f in frames], note)
     sparse = []
     for index, frame in enumerate(frames):
         for p in sorted(frame.sparse):
@@ -511,6 +524,67 @@ def case_resets():
     write_case("resets", setup, sorted(table.items()), frames, expectation)
 
 
+def energy_in_bin(rng, bin_number, base, shift):
+    return base + (bin_number << shift) + rng.randrange(1 << shift)
+
+
+def case_counts():
+    # Banks 0 and 4 get both of their pixels in every row, which puts the
+    # last pair of rows 3 and 7 (mod 8) and the first pair of the next row
+    # in one bank on consecutive cycles. Along each bank's events the lanes
+    # alternate between 0 or 1 and 2 or 3, so an update that leaves its
+    # queue with the next update's lane lands in a count that stays 0.
+    # Entries 0 to 2 run during the clear on odd columns, the rest on even
+    # columns. Dumps start at entries 5 and 15 while frames go on. The four
+    # heavy cells pass 1,024 counts, one in each lane.
+    rng = random.Random(1111)
+    base, shift = 64, 5
+    dump_entries = (5, 15)
+    queue_banks = (0, 4)
+    heavy = {(8, 2): 3, (14, 13): 4, (22, 21): 9, (12, 28): 14}
+    for (x, y) in heavy:
+        assert model.bank_of(model.pixel_index(x, y)) not in queue_banks
+
+    def bank_hits(column_parity):
+        sparse = {}
+        for bank in queue_banks:
+            for y in range(model.ROWS):
+                first_pair = (bank ^ y) & 7
+                for lane_class, pair in enumerate((first_pair, first_pair + 8)):
+                    bin_number = 4 * rng.randrange(8) + 2 * lane_class + rng.randrange(2)
+                    place(sparse, 2 * pair + column_parity, y, energy_in_bin(rng, bin_number, base, shift))
+        return sparse
+
+    frames = [Frame(sparse=bank_hits(1), gap=31, jitter=True, role="during", repeats=6) for i in range(3)]
+    for i in range(27):
+        sparse = bank_hits(0)
+        for (x, y), bin_number in heavy.items():
+            place(sparse, x, y, energy_in_bin(rng, bin_number, base, shift))
+        frames.append(Frame(sparse=sparse, gap=31, jitter=True, repeats=42 if i == 26 else 40))
+
+    table = unit_calibration(used_pixels(frames))
+    calibration = calibration_list(table)
+    for frame in frames:
+        events = model.find_events(model.frame_energies(frame.raws(), calibration))
+        assert len(events) == len(frame.sparse) and not any(event.shared for event in events)
+    before = Expectation(base, shift, False)
+    for frame in frames[:dump_entries[0]]:
+        before.add_frames(frame, calibration)
+    expectation = Expectation(base, shift, False)
+    for frame in frames:
+        expectation.add_frames(frame, calibration)
+    final = expectation.hist_table()
+    heavy_cells = []
+    for (x, y), bin_number in sorted(heavy.items()):
+        pixel = model.pixel_index(x, y)
+        count = expectation.low[(pixel, bin_number)]
+        assert count >= 1024 and count == expectation.high[(pixel, bin_number)]
+        heavy_cells.append((pixel << 21) | (bin_number << 16) | count)
+    expectation.low = {cell: before.low.get(cell, 0) for cell in expectation.high}
+    setup = setup_words(base, shift, False, *dump_entries, *heavy_cells)
+    write_case("counts", setup, sorted(table.items()), frames, expectation, extra_hist=final)
+
+
 def case_mbist():
     expectation = Expectation(0, 0, False)
     write_case("mbist", setup_words(0, 0, False), [], [], expectation)
@@ -528,6 +602,7 @@ def main():
     case_clear()
     case_resets()
     case_mbist()
+    case_counts()
 
 
 if __name__ == "__main__":
