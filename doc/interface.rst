@@ -142,7 +142,7 @@ even if ENABLE falls during it.
 ----------------
 
 A pair with ``pix_sof`` low after the 512th pair of a frame is ignored and
-counts as a long frame in FRAME_ERRORS. A pair with ``pix_sof`` high before
+counts the frame once as a long frame in FRAME_ERRORS. A pair with ``pix_sof`` high before
 the 512th pair starts a new frame and counts the cut frame as short. The
 events of a short frame are not specified: the histogram and the list may or
 may not hold any of them. The next frame is processed exactly. FRAME_COUNT
@@ -222,13 +222,13 @@ The three spaces are listed below.
 
 .. table:: Address spaces
 
-   =====  ============  ======================================  =====  ======================================
-   Space  Name          ADDRESS                                 DUMMY  DATA
-   =====  ============  ======================================  =====  ======================================
-   0      registers     register number in bits 7 to 0          8      register value
-   1      calibration   pixel index in bits 9 to 0              112    offset 31:20, gain 19:8, threshold 7:0
-   2      histogram     pixel index in bits 14 to 5, bin 4 to 0  8      count in bits 15 to 0 (read only)
-   =====  ============  ======================================  =====  ======================================
+   =====  ============  ========================================  =====  ======================================
+   Space  Name          ADDRESS                                   DUMMY  DATA
+   =====  ============  ========================================  =====  ======================================
+   0      registers     register number in bits 7 to 0            8      register value
+   1      calibration   pixel index in bits 9 to 0                112    offset 31:20, gain 19:8, threshold 7:0
+   2      histogram     pixel index in bits 14 to 5, bin 4 to 0   8      count in bits 15 to 0 (read only)
+   =====  ============  ========================================  =====  ======================================
 
 A write takes effect when its 56th bit has been received; bits after it are
 ignored. A transaction with fewer bits than its command needs has no effect.
@@ -240,7 +240,9 @@ bits, so the master clocks 24 + DUMMY + 32 bits. The dummy bits cover the
 crossing to ``pclk`` and back, the wait for the memory and, for calibration,
 the wait for the lanes' own read of that word, which comes at least once in
 every 512 pairs while frames run. These figures hold for ``pclk`` at 100 MHz and
-``spi_sck`` at 20 MHz or slower.
+``spi_sck`` at 20 MHz or slower. A read whose data has not come back by its first data
+bit returns 0, and the next transaction then reports BUSY until it has.
+Register reads ignore ADDRESS bits 15 to 8.
 
 5.2 Handshake and order
 -----------------------
@@ -341,7 +343,8 @@ is met without drops.
 ---------------------------
 
 A histogram read over SPI returns one count. It is served within four cycles
-of its request. A count read while an update of that pixel and bin is queued
+of its request. The counts of a frame are complete 64 cycles after its last pair,
+so an exact read starts after that. A count read while an update of that pixel and bin is queued
 or in flight may or may not include that update; the order is free.
 
 CONTROL.CLEAR sets every count of every pixel to 0. The clear sweeps the
@@ -450,4 +453,8 @@ below.
    dump against list records                  records wait; the dump starts when the list FIFO is empty
    transaction during a pending request       BUSY, ignored
    two updates of one word in flight          both counted (same-word forwarding)
+   dump or histogram read against a clear     order free: the count before or after the clear of its word
+   DUMP and CLEAR while the other runs        both run; the dump reads each word before or after its clear
+   SOFT_RESET with DUMP or CLEAR written     the command is refused and sets ERRORS.REFUSED
+   SPI access during MBIST                    calibration access waits until the test ends; histogram counts read are not specified
    =========================================  =========================================================================

@@ -192,20 +192,20 @@ flag.
 
 .. table:: Self-test signals (macro 0 is the calibration memory, 1 to 8 the banks)
 
-   =====================  =====  ======================================
-   Signal                 Width  Meaning
-   =====================  =====  ======================================
-   ``bist_enable``        9      drives A_BIST_EN of each macro
-   ``bist_memory_enable`` 9      drives A_BIST_MEN of each macro
-   ``bist_write``         1      A_BIST_WEN
-   ``bist_read``          1      A_BIST_REN
-   ``bist_address``       10     A_BIST_ADDR (bit 9 unused on u_cal)
-   ``bist_data``          1      A_BIST_DIN is 64 copies of it; A_BIST_BM is all ones
-   ``bist_check``         9      compare registered read data this cycle
-   ``bist_expect``        1      expected solid value of the word
-   ``bist_clear``         1      clear the sticky fail flags
-   ``bist_fail``          9      sticky fail flag of each macro
-   =====================  =====  ======================================
+   ======================  =====  ====================================================
+   Signal                  Width  Meaning
+   ======================  =====  ====================================================
+   ``bist_enable``         9      drives A_BIST_EN of each macro
+   ``bist_memory_enable``  9      drives A_BIST_MEN of each macro
+   ``bist_write``          1      A_BIST_WEN
+   ``bist_read``           1      A_BIST_REN
+   ``bist_address``        10     A_BIST_ADDR (bit 9 unused on u_cal)
+   ``bist_data``           1      A_BIST_DIN is 64 copies of it; A_BIST_BM is all ones
+   ``bist_check``          9      compare registered read data this cycle
+   ``bist_expect``         1      expected solid value of the word
+   ``bist_clear``          1      clear the sticky fail flags
+   ``bist_fail``           9      sticky fail flag of each macro
+   ======================  =====  ====================================================
 
 ``bist_check[n]`` is high in the cycle after the read data of macro ``n`` has
 been registered, that is two cycles after the cycle in which ``bist_read``
