@@ -110,6 +110,13 @@ switch $mode {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
+# The output pads' Liberty limits (2.1 pF, 1.2 ns) lie below the 10 pF board
+# load, although their tables reach 30 pF. The board limits below bind the
+# pads' outside pins instead; the pad drives 10 pF in about 3.8 ns at the
+# slow corner.
+set_max_capacitance 10.0 [all_outputs]
+set_max_transition  4.0  [all_outputs]
+
 # ----------------------------------------------------------------------
 # Pixel input
 # ----------------------------------------------------------------------

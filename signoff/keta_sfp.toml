@@ -122,3 +122,16 @@ scheme = "qualified"
 from   = ["u_core.u_spi_sync.read_data"]
 to     = ["u_core.u_spi_slave.shift_data"]
 reason = "read data held in pclk until the next request, loaded into the shifter after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------
+# Pads and scan
+# ----------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_pad_out_clk.u_cell/pad", "u_pad_out_valid.u_cell/pad", "u_pad_out_data*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_mbist_done.u_cell/pad", "u_pad_mbist_fail.u_cell/pad"]
+reason = "the output pads' Liberty limits of 2.1 pF and 1.2 ns lie below the 10 pF board load that their tables cover; the SDC's board limits bind them"
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis; with scan_en and test_mode low the chains and the scan output muxes carry no function"
