@@ -174,5 +174,48 @@ ci_flow: place check_sdc
 	signoff run signoff/keta_sfp.toml --early $(BUILD_DIR)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_early
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --chains $(REPORT_DIR)/scan_chains.rpt
 
+# ----------------------------------------------------------------------
+# Sign-off and the project's own checks
+# ----------------------------------------------------------------------
+
+SIGNOFF_CORES ?= 12
+FINAL         = $(BUILD_DIR)/6_final
+
+.PHONY: signoff signoff_run power_runs checks
+
+signoff: finish
+	status=0; \
+	$(MAKE) --no-print-directory signoff_run || status=1; \
+	$(MAKE) --no-print-directory power_runs || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff_run:
+	signoff run signoff/keta_sfp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keta_sfp
+
+# The same power check on the idle, partial-load and MBIST runs
+power_runs:
+	status=0; \
+	signoff run signoff/keta_sfp.toml --only power -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/power_workload || status=1; \
+	for run in idle partial mbist; do \
+	    case $$run in partial) window=partial;; idle) window=idle;; mbist) window=mbist;; esac; \
+	    signoff run signoff/keta_sfp.toml --only power -j $(SIGNOFF_CORES) \
+	        -D power_run=test=$$run -D power_from=$${window}_start_ns -D power_to=$${window}_end_ns \
+	        --out $(SIGNOFF_OUT)/power_$$run || status=1; \
+	done; \
+	exit $$status
+
+checks:
+	status=0; \
+	python3 scripts/power_ratio.py || status=1; \
+	DATABASE=$(FINAL).odb openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
+	python3 scripts/gating_share.py $(FINAL).v || status=1; \
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL).gds || status=1; \
+	python3 tests/reset_x/run.py || status=1; \
+	python3 tests/reset_x/run.py $(FINAL).v || status=1; \
+	python3 tests/scan_shift/run.py $(FINAL).v || status=1; \
+	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD_DIR)

@@ -234,4 +234,9 @@ if {$mode eq "flow"} {
     set_false_path -from [get_clocks pclk] -to [get_ports spi_miso]
     # SPI inputs captured on pclk through the clock mux occur in test mode only
     set_false_path -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks pclk]
+    # scan_en changes only with the 40 ns shift clock, as shift mode times it,
+    # so its paths to the scan and clock-gate enables get four pclk cycles here
+    set_multicycle_path 4 -setup -from [get_ports {scan_en test_mode}]
+    # Hold of the four-cycle scan_en paths stays on the launching edge
+    set_multicycle_path 3 -hold -from [get_ports {scan_en test_mode}]
 }

@@ -1241,6 +1241,7 @@ module keta_sfp_tb;
             fail("mbist_done or mbist_fail not low after reset");
         reg_write(REG_CONTROL, 32'd1 << CONTROL_MBIST);
         started = cycle;
+        $display("FIGURE mbist_start_ns %0d", longint'($realtime));
         reg_read(REG_STATUS, value);
         if (!value[STATUS_MBIST_BUSY])
             fail("MBIST_BUSY not set while the self-test runs");
@@ -1251,6 +1252,7 @@ module keta_sfp_tb;
             wait_cycles(1000);
         if (mbist_done !== 1'b1)
             fail("mbist_done never rose");
+        $display("FIGURE mbist_end_ns %0d", longint'($realtime));
         $display("FIGURE mbist_cycles %0d", cycle - started);
         if (mbist_fail !== 1'b0)
             fail("mbist_fail is set");
