@@ -139,14 +139,14 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMP_DIR)/route.md5
 	$(OPENROAD) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/finish.md5
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/finish.md5
 	$(OPENROAD) flow/scripts/6_finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
-finish:    $(BUILD_DIR)/6_final.odb
+finish:    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------
 # Hand-off views

@@ -26,6 +26,10 @@ are listed in section 2.
    3    dfee09f  placement       flow    n/a        -2.565    -33.6     n/a       0      n/a    n/a         6
    4    37a4183  placement       flow    26,618     -0.937    -170.8    n/a       0      n/a    549,471     4
    5    37a4183  placement       func    26,618     -0.05     -0.05     n/a       0      n/a    549,471     4
+   6    37a4183  clock tree      func    n/a        n/a       n/a       n/a       n/a    n/a    n/a         4
+   7    37a4183  clock tree      flow    n/a        -1.540    -136.8    -4.599    n/a    n/a    n/a         4
+   8    40e2bc4  clock tree      func    29,280     +1.24     0.00      -0.46     n/a    n/a    615,896     8
+   9    dfee09f  detailed route  slow    n/a        +0.591    -63.5     -2.03     0      0      n/a         4
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -38,3 +42,5 @@ The records below give cause, fix and the figures before and after.
 
 * ``001_queue_depth.rst``: first synthesis and the choice of QUEUE_DEPTH.
 * ``002_placement.rst``: first placement and the forwarded-clock estimate.
+* ``003_clock_tree.rst``: the stock tree and the planned trunk.
+* ``004_route_standin.rst``: routing and GDS on a stand-in tree.

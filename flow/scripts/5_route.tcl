@@ -51,7 +51,6 @@ if {[[ord::get_db] getChip] eq "NULL"} {
 set ::clock_tree_built 1
 read_constraints
 
-set block [ord::get_db_block]
 set report_file $::reports_dir/5_route.rpt
 file delete $report_file
 
@@ -113,17 +112,18 @@ utl::teeFileEnd
 report_usage "timing report" $step_start
 
 # ----------------------------------------------------------------------
-# Antenna repair
+# Antenna repair at global route
 # ----------------------------------------------------------------------
 
-# The diodes are legalized and their nets rerouted incrementally, and
-# the repair is repeated until check_antennas finds nothing or the
-# rounds run out.
+# The detailed wiring runs longer than the guides, and a ratio margin of
+# 10% left 47 nets over the limit after detailed route. A margin of 30%
+# repairs most of those here, where a diode costs no rerouting.
 set step_start [clock seconds]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 utl::teeFileAppendBegin $report_file
 set antenna_nets [check_antennas -report_file $::reports_dir/5_route_antennas_global.rpt]
+puts "antenna violations at global route $antenna_nets"
 utl::teeFileEnd
 report_usage "antenna repair" $step_start
 
@@ -132,8 +132,10 @@ report_usage "antenna repair" $step_start
 # ----------------------------------------------------------------------
 
 # Plain fill only. The kit's decap cells break M1.b beside some cells.
+set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
+
 set step_start [clock seconds]
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_masters
 global_connect
 check_placement
 report_usage "fill cells" $step_start
@@ -142,32 +144,57 @@ report_usage "fill cells" $step_start
 # Detailed route
 # ----------------------------------------------------------------------
 
-set step_start [clock seconds]
 set drc_report $::reports_dir/5_route_drc.rpt
-file delete $drc_report
-detailed_route \
-    -bottom_routing_layer Metal1 \
-    -top_routing_layer    $top_layer \
-    -output_drc           $drc_report \
-    -output_maze          $::results_dir/5_route_maze.log \
-    -drc_report_iter_step 5 \
-    -save_guide_updates \
-    -verbose 1
+
+proc route_detail {drc_report} {
+    file delete $drc_report
+    detailed_route \
+        -output_drc           $drc_report \
+        -output_maze          $::results_dir/5_route_maze.log \
+        -drc_report_iter_step 5 \
+        -save_guide_updates \
+        -verbose 1
+    if {![file exists $drc_report]} {
+        error "detailed route wrote no violation report"
+    }
+    set input [open $drc_report]
+    set count [regexp -all -line {^\s*violation type:} [read $input]]
+    close $input
+    return $count
+}
+
+set step_start [clock seconds]
+set violations [route_detail $drc_report]
+set antenna_nets [check_antennas -report_file $::reports_dir/5_route_antennas.rpt]
+puts "detailed route violations $violations, antenna violations $antenna_nets"
 report_usage "detailed route" $step_start
+
+# ----------------------------------------------------------------------
+# Antenna repair after detailed route
+# ----------------------------------------------------------------------
+
+# The fill cells leave no room for a diode, so each round takes them
+# out, adds the diodes, fills again and reroutes.
+set round 0
+while {$antenna_nets > 0 && $round < 3} {
+    incr round
+    set step_start [clock seconds]
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+    set violations [route_detail $drc_report]
+    set antenna_nets [check_antennas -report_file $::reports_dir/5_route_antennas.rpt]
+    puts "antenna round $round: detailed route violations $violations, antenna violations $antenna_nets"
+    report_usage "antenna round $round" $step_start
+}
 
 # ----------------------------------------------------------------------
 # Route checks
 # ----------------------------------------------------------------------
 
-if {![file exists $drc_report]} {
-    error "detailed route wrote no violation report"
-}
-set input [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $input]]
-close $input
-
 utl::teeFileAppendBegin $report_file
-set antenna_nets [check_antennas -report_file $::reports_dir/5_route_antennas.rpt]
 puts "detailed route violations $violations"
 puts "antenna violations after detailed route $antenna_nets"
 report_design_area
@@ -178,4 +205,7 @@ report_usage "route stage" $session_start
 
 if {$violations > 0} {
     error "detailed route left $violations violations, see $drc_report"
+}
+if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules, see $::reports_dir/5_route_antennas.rpt"
 }
