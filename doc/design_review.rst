@@ -69,8 +69,10 @@ sign-off checks by their names in the sign-off report.
      - medium
      - A clear waits until any update of its bank that has read the same word
        has written. An update in flight is counted before the clear.
-     - clear run (a clear in each cycle of an update to the same word, and a
-       clear during continuous frames checked against the model)
+     - clear and counts runs (clears during 18 frames of full-load updates,
+       checked against the model). The ports do not show the sweep's phase,
+       so a clear cannot be aimed at each cycle of an update, and the order
+       is covered over many random phases rather than cycle by cycle
    * - R5
      - A dump starts a few cycles after its SPI command at a cycle the FPGA
        cannot know, and every 26-bit pattern is a valid list record, so the

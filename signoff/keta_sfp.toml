@@ -9,15 +9,16 @@ patience = 4
 
 # A run on an earlier stage's database: signoff run ... -D stage=3_place
 [vars]
+build      = "build/keta_sfp"
 stage      = "6_final"
 power_run  = "test=workload"
 power_from = "load_start_ns"
 power_to   = "load_end_ns"
 
 [files]
-synth = "build/keta_sfp/1_synth.v"
-odb   = "build/keta_sfp/$stage.odb"
-gds   = "build/keta_sfp/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
