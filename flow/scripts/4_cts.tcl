@@ -110,6 +110,17 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------
+# Spoke balance and forwarded clock
+# ----------------------------------------------------------------------
+
+set step_start [clock seconds]
+balance_spokes
+place_out_clk_tap [env_or CTS_OUT_CLK_LEAD 0.9]
+detailed_placement
+estimate_parasitics -placement
+report_usage "balance" $step_start
+
 utl::teeFileBegin $report_file
 puts "before repair"
 report_worst_slack -max -digits 3
@@ -134,6 +145,36 @@ set_false_path -hold -to [get_ports {out_valid out_data[*]}]
 set step_start [clock seconds]
 repair_timing -hold -hold_margin [env_or HOLD_SLACK_MARGIN 0.05]
 report_usage "hold repair" $step_start
+
+# ----------------------------------------------------------------------
+# Output bus hold
+# ----------------------------------------------------------------------
+
+# The out_clk pad rises about half a nanosecond slower than the data
+# pads fall at the fast corner, more than the out_clk spoke can lead by.
+# A delay cell ahead of each output pad covers the rest, taken from the
+# setup margin of the bus, which is over 1.5 ns at the slow corner.
+set hold_delay_master [env_or CTS_OUT_HOLD_DELAY sg13g2_dlygate4sd3_1]
+if {$hold_delay_master ne ""} {
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^out_(data\[\d+\]|valid)$} [$bterm getName]]} {
+            continue
+        }
+        set pad_pin [[port_pad $block [$bterm getName]] findITerm c2p]
+        set data_net [$pad_pin getNet]
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $hold_delay_master] out_hold_delay_$count]
+        set delay_net [odb::dbNet_create $block out_hold_delay_${count}_data]
+        $pad_pin disconnect
+        [$delay findITerm A] connect $data_net
+        [$delay findITerm X] connect $delay_net
+        $pad_pin connect $delay_net
+        lassign [$pad_pin getAvgXY] found x y
+        place_at $delay [list [expr {[$core xMax] - 12 * $dbu}] $y]
+        incr count
+    }
+    puts "output bus: $count hold delay cells"
+}
 
 detailed_placement
 check_placement -verbose

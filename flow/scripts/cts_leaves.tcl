@@ -13,6 +13,7 @@
 
 set gate_master     sg13g2_slgcp_1
 set tap_master      [env_or CTS_TAP_BUFFER sg13g2_buf_2]
+set out_clk_master  [env_or CTS_OUT_CLK_BUFFER sg13g2_buf_8]
 set leaf_sinks      8
 set leaf_load_ff    30.0
 set sink_pin_ff     3.0
@@ -157,9 +158,12 @@ puts "clock gates: [llength $gates] from synthesis, $gate_copies copies added"
 # Taps on the root net
 # ----------------------------------------------------------------------
 
-proc clock_tap {name cluster location} {
+proc clock_tap {name cluster location {master ""}} {
+    if {$master eq ""} {
+        set master $::tap_master
+    }
     set block [ord::get_db_block]
-    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_master] $name]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$tap findITerm A] connect $::root_net
     set net [odb::dbNet_create $block ${name}_clock]
     [$tap findITerm X] connect $net
@@ -209,6 +213,6 @@ dict for {macro cluster} $macro_pins {
 # out_clk from a tap at the east core edge beside the output registers
 lassign [sink_point $out_clk_pin] x y
 clock_tap out_clk_tap [list [list $x $y $out_clk_pin]] \
-    [list [expr {[[$block getCoreArea] xMax] - 10 * $dbu}] $y]
+    [list [expr {[[$block getCoreArea] xMax] - 10 * $dbu}] $y] $out_clk_master
 
 puts "clock taps: $count for [llength $flop_points] ungated flops, [dict size $macro_pins] macros, out_clk"

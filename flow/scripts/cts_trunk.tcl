@@ -134,9 +134,11 @@ proc nearest_point {points} {
     return [lrange $nearest 0 1]
 }
 
+# The out_clk tap gets a spoke of its own, kept out of the regions
+set out_clk_tap [$block findInst out_clk_tap]
 set leaf_points {}
 foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $out_clk_tap} {
         lappend leaf_points [sink_point $iterm]
     }
 }
@@ -199,4 +201,222 @@ foreach driver $drivers {
     incr k
 }
 
+# The out_clk spoke has the stage count of its own length and no balance,
+# so the pad leads the output registers, which sit behind the longest
+# spokes' delay and their clock gates.
+set out_clk_pin [$out_clk_tap findITerm A]
+lassign [sink_point $out_clk_pin] x y
+set out_clk_length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+set out_clk_stages [expr {max(1, int(ceil($out_clk_length / $stage_um)))}]
+set out_clk_net [buffer_chain clock_out_clk [lindex $splitters end] [list $root_x $root_y] [list $x $y] $out_clk_stages]
+$out_clk_pin disconnect
+$out_clk_pin connect $out_clk_net
+
 puts "clock trunk: $trunk_stages stages to the root, [llength $drivers] regions at $stages stages, $leaf_count leaf buffers"
+
+# ----------------------------------------------------------------------
+# Spoke balancing
+# ----------------------------------------------------------------------
+
+# Regions beside the root are reached over short hops and arrive up to
+# half a nanosecond ahead of those beyond the bank rows with the same
+# stage count. Once clocks propagate, the inner stages of each early
+# spoke are stepped down a ladder of weaker buffers and delay cells, one
+# step a region and pass, until its latest sink comes within the margin
+# of the latest sink of the whole tree. Parasitics are estimated again
+# after every pass, since a swap left unestimated reads up to 2 ns early.
+
+set spoke_ladder   {sg13g2_buf_16 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set balance_margin [env_or CTS_BALANCE_MARGIN 0.05]
+
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+
+proc clock_input {inst} {
+    foreach pin {A CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Sink clock pins grouped by the region whose spoke feeds them
+proc region_sinks {} {
+    set groups [dict create]
+    set pins [all_registers -edge_triggered -clock_pins]
+    foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*" *] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        for {set hop 0} {$hop < 8 && $iterm ne "NULL"} {incr hop} {
+            set driver [clock_driver $iterm]
+            if {$driver eq "NULL"} {
+                break
+            }
+            if {[regexp {^clock_region_(\d+)_} [$driver getName] -> region]} {
+                dict lappend groups $region $pin
+                break
+            }
+            set iterm [clock_input $driver]
+        }
+    }
+    return $groups
+}
+
+proc latest_arrival {pins} {
+    set latest 0.0
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+proc balance_spokes {} {
+    set block  [ord::get_db_block]
+    set groups [region_sinks]
+    set tree_latest 0.0
+    dict for {region pins} $groups {
+        set tree_latest [expr {max($tree_latest, [latest_arrival $pins])}]
+    }
+    set open [dict keys $groups]
+    set steps [dict create]
+    set changes 0
+
+    for {set pass 1} {$pass <= 24 && [llength $open] > 0} {incr pass} {
+        set stepped {}
+        foreach region $open {
+            if {[latest_arrival [dict get $groups $region]] > $tree_latest - $::balance_margin} {
+                continue
+            }
+
+            # Step the inner stage that stands lowest on the ladder
+            set choice ""
+            for {set k 1} {$k < $::stages} {incr k} {
+                set level [lsearch $::spoke_ladder [[[$block findInst clock_region_${region}_$k] getMaster] getName]]
+                if {$level >= 0 && $level < [llength $::spoke_ladder] - 1 &&
+                    ($choice eq "" || $level < [lindex $choice 1])} {
+                    set choice [list $k $level]
+                }
+            }
+            if {$choice eq ""} {
+                continue
+            }
+            lassign $choice k level
+            set buffer [$block findInst clock_region_${region}_$k]
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $::spoke_ladder $level+1]]
+            dict set steps $region [list $buffer [lindex $::spoke_ladder $level]]
+            lappend stepped $region
+        }
+        if {[llength $stepped] == 0} {
+            break
+        }
+        estimate_parasitics -placement
+
+        # A step that overshoots is taken back and closes its region
+        set overshot {}
+        foreach region $stepped {
+            if {[latest_arrival [dict get $groups $region]] > $tree_latest} {
+                lassign [dict get $steps $region] buffer previous
+                $buffer swapMaster [[ord::get_db] findMaster $previous]
+                lappend overshot $region
+            } else {
+                incr changes
+            }
+        }
+        set open [lmap region $stepped {expr {$region in $overshot ? [continue] : $region}}]
+        if {[llength $overshot] > 0} {
+            estimate_parasitics -placement
+        }
+    }
+
+    set earliest 1e9
+    set latest 0.0
+    dict for {region pins} $groups {
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest   [expr {max($latest, $arrival)}]
+        }
+    }
+    puts [format "spoke balance: %d steps, sinks %.3f to %.3f ns against %.3f ns" \
+              $changes $earliest $latest $tree_latest]
+}
+
+# ----------------------------------------------------------------------
+# Forwarded clock
+# ----------------------------------------------------------------------
+
+# out_clk must reach its pad a few hundred picoseconds ahead of the
+# output registers' clocks, or out_data misses hold at the board. The
+# fast corner needs about twice the slow corner's lead, because the data
+# pads fall faster than the clock pad rises there. The tap moves up its
+# spoke one stage at a time until the slow lead is reached.
+
+proc output_registers {} {
+    set block [ord::get_db_block]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {![regexp {^out_(data\[\d+\]|valid)$} [$bterm getName]]} {
+            continue
+        }
+        set iterm [[port_pad $block [$bterm getName]] findITerm c2p]
+        for {set hop 0} {$hop < 8 && $iterm ne "NULL"} {incr hop} {
+            set driver [clock_driver $iterm]
+            if {$driver eq "NULL"} {
+                break
+            }
+            if {[$driver findITerm CLK] ne "NULL"} {
+                lappend registers [$driver findITerm CLK]
+                break
+            }
+            set iterm [$driver findITerm A]
+        }
+    }
+    return $registers
+}
+
+proc db_arrival {iterm} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc place_out_clk_tap {lead} {
+    set block [ord::get_db_block]
+    set tap_pin [[$block findInst out_clk_tap] findITerm A]
+    set pad_pin [[port_pad $block out_clk] findITerm c2p]
+    set registers [output_registers]
+    set earliest 1e9
+    foreach iterm $registers {
+        set earliest [expr {min($earliest, [db_arrival $iterm])}]
+    }
+
+    set stage_net [$tap_pin getNet]
+    for {set k [expr {$::out_clk_stages - 1}]} {$k >= 1} {incr k -1} {
+        if {$earliest - [db_arrival $pad_pin] >= $lead} {
+            break
+        }
+        set stage_net [[[$block findInst clock_out_clk_$k] findITerm X] getNet]
+        $tap_pin disconnect
+        $tap_pin connect $stage_net
+        estimate_parasitics -placement
+    }
+    puts [format "out_clk: tap on %s, pad input %.3f ns, earliest of %d output registers %.3f ns" \
+              [$stage_net getName] [db_arrival $pad_pin] [llength $registers] $earliest]
+}
