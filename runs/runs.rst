@@ -29,7 +29,9 @@ are listed in section 2.
    6    37a4183  clock tree      func    n/a        n/a       n/a       n/a       n/a    n/a    n/a         4
    7    37a4183  clock tree      flow    n/a        -1.540    -136.8    -4.599    n/a    n/a    n/a         4
    8    40e2bc4  clock tree      func    29,280     +1.24     0.00      -0.46     n/a    n/a    615,896     8
-   9    dfee09f  detailed route  slow    n/a        +0.591    -63.5     -2.03     0      0      n/a         4
+   9    dfee09f  detailed route  flow    n/a        +0.591    -63.5     -2.03     0      0      n/a         4
+   10   40e2bc4  detailed route  func    29,280     n/a       n/a       n/a       0      0      n/a         8
+   11   40e2bc4  hold ECO        func    +134       -1.633    -38.73    +0.001    0      0      n/a         8
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -44,3 +46,4 @@ The records below give cause, fix and the figures before and after.
 * ``002_placement.rst``: first placement and the forwarded-clock estimate.
 * ``003_clock_tree.rst``: the stock tree and the planned trunk.
 * ``004_route_standin.rst``: routing and GDS on a stand-in tree.
+* ``005_eco_hold.rst``: hold ECO on the first routed database.

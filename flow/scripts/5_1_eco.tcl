@@ -1,0 +1,640 @@
+# ----------------------------------------------------------------------
+# 5_1_eco.tcl
+# Hold repair by delay cells on the routed database
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/load.tcl
+
+set script_file [file normalize [info script]]
+set role        [env_or ECO_ROLE edit]
+set rcx_rules   $::kit_dir/rcx_patterns.rules
+
+# Run time and peak memory of the session so far
+proc report_usage {step start} {
+    set status [open /proc/[pid]/status]
+    set peak_kb 0
+    foreach line [split [read $status] \n] {
+        if {[regexp {^VmHWM:\s+(\d+)} $line -> peak_kb]} {
+            break
+        }
+    }
+    close $status
+    puts [format "%-24s %6d s   peak memory %5.2f GB" $step \
+              [expr {[clock seconds] - $start}] [expr {$peak_kb / 1048576.0}]]
+}
+
+# ----------------------------------------------------------------------
+# Extraction session
+# ----------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database in memory, so
+# it runs in a session of its own that saves nothing but the SPEF.
+if {$role eq "extract"} {
+    read_slow_liberty
+    read_db $::env(ECO_DB)
+    define_process_corner -ext_model_index 0 $rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $::env(ECO_SPEF)
+    exit
+}
+
+# ----------------------------------------------------------------------
+# Timing session, one corner and one mode
+# ----------------------------------------------------------------------
+
+# A forwarded clock's latency mixes the corners when several are loaded,
+# and out_clk is one. Each corner is therefore judged in a session that
+# loads its own views alone, with the mode given by SIGNOFF_MODE.
+if {$role eq "timing"} {
+    set corner $::env(ECO_CORNER)
+    if {$corner eq "slow"} {
+        set lib_files [env_or SLOW_LIB_FILES ""]
+        if {$lib_files eq ""} {
+            lappend lib_files $::kit_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+            lappend lib_files $::kit_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+            foreach master $::sram_masters {
+                lappend lib_files [runtime_view $::kit_dir/lib/${master}_slow_1p08V_125C.lib]
+            }
+        }
+    } else {
+        set lib_files [env_or FAST_LIB_FILES ""]
+        if {$lib_files eq ""} {
+            lappend lib_files $::kit_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+            lappend lib_files $::kit_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+            foreach master $::sram_masters {
+                lappend lib_files [runtime_view $::kit_dir/lib/${master}_fast_1p32V_m55C.lib]
+            }
+        }
+    }
+    foreach lib $lib_files {
+        read_liberty $lib
+    }
+    read_db $::env(ECO_DB)
+
+    set ::clock_tree_built 1
+    read_constraints
+    if {$::env(ECO_SPEF) ne ""} {
+        read_spef $::env(ECO_SPEF)
+    } else {
+        estimate_parasitics -placement
+    }
+
+    set margin [expr {double($::env(ECO_HOLD_MARGIN))}]
+    set output [open $::env(ECO_RESULT) w]
+
+    # Figures of the corner and mode
+    puts $output [format "summary %.4f %.4f %.4f %.4f" \
+                      [expr {[sta::worst_slack_cmd max] * 1e9}] \
+                      [expr {[sta::total_negative_slack_cmd max] * 1e9}] \
+                      [expr {[sta::worst_slack_cmd min] * 1e9}] \
+                      [expr {[sta::total_negative_slack_cmd min] * 1e9}]]
+
+    # Hold endpoints under the margin. A delay goes on the register's
+    # own pin, which is the endpoint, or on the first load after the
+    # launching register where the endpoint is an output port. Either
+    # way it is placed at the register.
+    set paths [find_timing_paths -path_delay min -slack_max $margin \
+                   -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        set points [get_property $path points]
+        set end_pin [get_property [lindex $points end] pin]
+        set load_pin $end_pin
+        set near_pin $end_pin
+        if {[$end_pin is_top_level_port] && [llength $points] > 2} {
+            set load_pin [get_property [lindex $points 1] pin]
+            set near_pin [get_property [lindex $points 0] pin]
+        }
+        puts $output [format "hold %s %.4f %s %s" [get_full_name $end_pin] \
+                          [get_property $path slack] [get_full_name $load_pin] [get_full_name $near_pin]]
+    }
+
+    # Slack through each pin that another session asked about
+    if {[env_or ECO_PINS ""] ne "" && [file exists $::env(ECO_PINS)]} {
+        set input [open $::env(ECO_PINS)]
+        set pin_names [read $input]
+        close $input
+        foreach name $pin_names {
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                continue
+            }
+            puts $output [format "pin %s %.4f %.4f" $name \
+                              [get_property $pin slack_min] [get_property $pin slack_max]]
+        }
+    }
+    close $output
+    exit
+}
+
+# ----------------------------------------------------------------------
+# ECO session
+# ----------------------------------------------------------------------
+
+set session_start [clock seconds]
+
+set input_db    [env_or ECO_INPUT  $::results_dir/5_route.odb]
+set output_db   [env_or ECO_OUTPUT $::results_dir/5_1_eco.odb]
+set work_dir    $::results_dir/eco
+set report_file $::reports_dir/5_1_eco.rpt
+file mkdir $work_dir
+file delete $report_file
+
+# Chains are chosen for 0.05 ns more hold than the margin, since on the
+# tree database they delayed up to 0.04 ns less than the table below.
+set hold_margin  0.03
+set chain_margin 0.05
+set setup_margin 0.20
+set max_rounds   2
+set modes        {func mbist shift}
+set corners      {slow fast}
+set jobs         [env_or NUM_CORES 4]
+
+read_slow_liberty
+read_db $input_db
+set block [ord::get_db_block]
+
+# The tree stage's database has no wiring. An ECO tried there is judged
+# with placement parasitics and leaves routing to the route stage.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+puts "ECO on $input_db, routed $routed"
+
+# ----------------------------------------------------------------------
+# Timing of all corners and modes
+# ----------------------------------------------------------------------
+
+# Each corner and mode runs as a child session of this script, at most
+# $jobs at a time. The database is written first, because the children
+# read the layout from a file.
+proc time_all {tag db_file pins_file} {
+    global script_file work_dir routed hold_margin modes corners jobs
+    global spef_of
+    set spef ""
+    if {$routed && [info exists spef_of($db_file)]} {
+        set spef $spef_of($db_file)
+    } elseif {$routed} {
+        set spef $work_dir/$tag.spef
+        set ::env(ECO_ROLE) extract
+        set ::env(ECO_DB)   $db_file
+        set ::env(ECO_SPEF) $spef
+        exec openroad -exit -no_init -threads $jobs $script_file >& $work_dir/${tag}_extract.log
+        set spef_of($db_file) $spef
+    }
+
+    set runs {}
+    foreach corner $corners {
+        foreach mode $modes {
+            lappend runs $corner $mode
+        }
+    }
+
+    set pending {}
+    set results {}
+    foreach {corner mode} $runs {
+        set result $work_dir/${tag}_${mode}_$corner.txt
+        file delete $result
+        set ::env(ECO_ROLE)        timing
+        set ::env(ECO_DB)          $db_file
+        set ::env(ECO_SPEF)        $spef
+        set ::env(ECO_CORNER)      $corner
+        set ::env(ECO_HOLD_MARGIN) $hold_margin
+        set ::env(ECO_RESULT)      $result
+        set ::env(ECO_PINS)        $pins_file
+        set ::env(SIGNOFF_MODE)    $mode
+        set log $work_dir/${tag}_${mode}_$corner.log
+        lappend pending [open [list | sh -c "openroad -exit -no_init -threads 1 $script_file > $log 2>&1"] r]
+        lappend results $corner $mode $result
+        if {[llength $pending] >= $jobs} {
+            close [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+        }
+    }
+    foreach channel $pending {
+        close $channel
+    }
+    unset ::env(ECO_ROLE) ::env(SIGNOFF_MODE)
+
+    set table {}
+    foreach {corner mode result} $results {
+        if {![file exists $result]} {
+            error "timing of $mode at $corner wrote no result, see $work_dir/${tag}_${mode}_$corner.log"
+        }
+        set input [open $result]
+        set lines [split [string trim [read $input]] \n]
+        close $input
+        if {[lindex $lines 0 0] ne "summary"} {
+            error "timing of $mode at $corner has no summary"
+        }
+        dict set table $corner $mode $lines
+    }
+    return $table
+}
+
+proc summary_lines {table label} {
+    set rows {}
+    lappend rows [format "%-8s %-6s %-6s %10s %10s %10s %10s %6s" \
+                      $label mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" misses]
+    dict for {corner by_mode} $table {
+        dict for {mode lines} $by_mode {
+            set misses 0
+            foreach line $lines {
+                if {[lindex $line 0] eq "hold" && [lindex $line 2] < 0} {
+                    incr misses
+                }
+            }
+            lassign [lrange [lindex $lines 0] 1 end] setup_wns setup_tns hold_wns hold_tns
+            lappend rows [format "%-8s %-6s %-6s %10.3f %10.3f %10.3f %10.3f %6d" \
+                              $label $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $misses]
+        }
+    }
+    return $rows
+}
+
+# ----------------------------------------------------------------------
+# Delay chains
+# ----------------------------------------------------------------------
+
+# Delays of the kit's delay cells from its Liberty tables, at 0.1 ns of
+# input slew. Hold counts the lightest load and setup the heaviest, so
+# a chain errs towards too much hold and too little setup room.
+set cell_delay {
+    sg13g2_dlygate4sd1_1 {slow {0.222 0.394} fast {0.103 0.174}}
+    sg13g2_dlygate4sd2_1 {slow {0.301 0.476} fast {0.144 0.215}}
+    sg13g2_dlygate4sd3_1 {slow {0.584 0.780} fast {0.273 0.352}}
+}
+
+set chains {
+    {sg13g2_dlygate4sd1_1}
+    {sg13g2_dlygate4sd2_1}
+    {sg13g2_dlygate4sd3_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+    {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
+
+proc chain_delay {chain corner bound} {
+    global cell_delay
+    set index [expr {$bound eq "min" ? 0 : 1}]
+    set total 0.0
+    foreach master $chain {
+        set total [expr {$total + [lindex [dict get $cell_delay $master $corner] $index]}]
+    }
+    return $total
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+
+set bottom_layer [env_or MIN_ROUTING_LAYER Metal2]
+set top_layer    [env_or MAX_ROUTING_LAYER Metal5]
+set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_layer
+
+# Same adjustments as the route stage, so that the incremental global
+# route keeps to the guides that the detailed router followed.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
+set drc_report   $::reports_dir/5_1_eco_drc.rpt
+
+proc route_detail {drc_report} {
+    file delete $drc_report
+    detailed_route \
+        -output_drc           $drc_report \
+        -output_maze          $::results_dir/5_1_eco_maze.log \
+        -drc_report_iter_step 5 \
+        -save_guide_updates \
+        -verbose 1
+    if {![file exists $drc_report]} {
+        error "detailed route wrote no violation report"
+    }
+    set input [open $drc_report]
+    set count [regexp -all -line {^\s*violation type:} [read $input]]
+    close $input
+    return $count
+}
+
+# ----------------------------------------------------------------------
+# Timing before the ECO
+# ----------------------------------------------------------------------
+
+set step_start [clock seconds]
+set timing_before [time_all before $input_db ""]
+set report_lines [summary_lines $timing_before before]
+report_usage "timing before" $step_start
+
+set violations   0
+set antenna_nets 0
+set inserted     {}
+set skipped      {}
+set current_db   $input_db
+set timing_now   $timing_before
+
+for {set round 1} {$round <= $max_rounds} {incr round} {
+
+    # Hold needs by load pin and corner
+    set needs {}
+    set near {}
+    dict for {corner by_mode} $timing_now {
+        dict for {mode lines} $by_mode {
+            foreach line $lines {
+                if {[lindex $line 0] ne "hold"} {
+                    continue
+                }
+                lassign $line - end_pin slack load_pin near_pin
+
+                # A further round costs a full pass of the detailed router,
+                # so it mends misses only, not endpoints inside the margin.
+                if {$round > 1 && $slack >= 0} {
+                    continue
+                }
+                dict set near $load_pin $near_pin
+                set need [expr {$hold_margin + $chain_margin - $slack}]
+                if {![dict exists $needs $load_pin $corner] || [dict get $needs $load_pin $corner] < $need} {
+                    dict set needs $load_pin $corner $need
+                }
+            }
+        }
+    }
+    if {[dict size $needs] == 0} {
+        break
+    }
+
+    # Setup room through each load pin, in every corner and mode
+    set step_start [clock seconds]
+    set pins_file $work_dir/round${round}_pins.txt
+    set output [open $pins_file w]
+    puts $output [dict keys $needs]
+    close $output
+    set timing_pins [time_all round$round $current_db $pins_file]
+    set room {}
+    dict for {corner by_mode} $timing_pins {
+        dict for {mode lines} $by_mode {
+            foreach line $lines {
+                if {[lindex $line 0] ne "pin"} {
+                    continue
+                }
+                lassign $line - name slack_min slack_max
+                if {![dict exists $room $name] || [dict get $room $name] > $slack_max} {
+                    dict set room $name $slack_max
+                }
+            }
+        }
+    }
+    report_usage "pin slack round $round" $step_start
+
+    # ------------------------------------------------------------------
+    # Edits
+    # ------------------------------------------------------------------
+
+    set step_start [clock seconds]
+    if {$routed} {
+        remove_fillers
+        global_route -start_incremental
+    }
+
+    set new_cells {}
+    set touched_nets {}
+    dict for {load_pin by_corner} $needs {
+        set target [get_pins -quiet $load_pin]
+        if {$target eq ""} {
+            lappend skipped "$load_pin not an instance pin"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $target]
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend skipped "$load_pin on clock net [$net getName]"
+            continue
+        }
+        set setup_room 0.0
+        if {[dict exists $room $load_pin]} {
+            set setup_room [expr {[dict get $room $load_pin] - $setup_margin}]
+        }
+        set chosen {}
+        foreach chain $chains {
+            set fits 1
+            dict for {corner need} $by_corner {
+                if {[chain_delay $chain $corner min] < $need} {
+                    set fits 0
+                }
+            }
+            if {$fits && [chain_delay $chain slow max] <= $setup_room} {
+                set chosen $chain
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            lappend skipped [format "%s needs %s, setup room %.3f ns" $load_pin $by_corner $setup_room]
+            continue
+        }
+
+        # The chain is built from the load outwards, each cell going in
+        # front of the last, and all are placed at the register.
+        set location [[sta::sta_to_db_pin [get_pins [dict get $near $load_pin]]] getAvgXY]
+        set x [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
+        set y [expr {[lindex $location 2] / double([$block getDbUnitsPerMicron])}]
+        foreach master $chosen {
+            set index [expr {[llength $inserted] + 1}]
+            set name  eco_hold_$index
+            insert_buffer -buffer_cell $master -load_pins $target -location [list $x $y] \
+                -buffer_name $name -net_name eco_hold_net_$index
+
+            # insert_buffer appends a serial number to both names
+            set cell [[driver_of [[sta::sta_to_db_pin $target] getNet]] getInst]
+            $cell rename $name
+            [[$cell findITerm X] getNet] rename eco_hold_net_$index
+            lappend new_cells $cell
+            lappend inserted [list $name $master $load_pin]
+            foreach pin_name {A X} {
+                lappend touched_nets [[$cell findITerm $pin_name] getNet]
+            }
+            set target [get_pins $name/A]
+        }
+    }
+    puts "round $round: [llength $new_cells] delay cells, [llength $skipped] pins left"
+    report_usage "edits round $round" $step_start
+
+    if {[llength $new_cells] == 0} {
+        if {$routed} {
+            global_route -end_incremental
+            filler_placement $fill_masters
+            global_connect
+        }
+        break
+    }
+
+    # ------------------------------------------------------------------
+    # Legalisation with the rest of the layout held
+    # ------------------------------------------------------------------
+
+    # Only the new cells may move. Every other instance is locked for the
+    # placer and gets its own status back afterwards.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $new_cells $inst] >= 0} {
+            continue
+        }
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED}} {
+            lappend held $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    if {!$routed} {
+        global_connect
+        set current_db $work_dir/round${round}.odb
+        write_db $current_db
+        set timing_now [time_all after$round $current_db ""]
+        continue
+    }
+
+    # ------------------------------------------------------------------
+    # Incremental route
+    # ------------------------------------------------------------------
+
+    set step_start [clock seconds]
+    foreach net [lsort -unique $touched_nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+
+    # A pin without an access point (DRT-1231) stopped the router on nets
+    # that the ECO did not touch. Their wires are destroyed as well, and
+    # the route runs again.
+    set attempt 0
+    while {1} {
+        incr attempt
+        if {![catch {route_detail $drc_report} violations]} {
+            break
+        }
+        set message $violations
+        if {$attempt > 2 || ![regexp {No access point for ([^ ]+)/([^ /]+) } $message -> inst_name pin_name]} {
+            error "detailed route: $message"
+        }
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        puts "no access point on $inst_name/$pin_name, rerouting net [$net getName]"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set antenna_nets [check_antennas -report_file $::reports_dir/5_1_eco_antennas.rpt]
+    puts "round $round: detailed route violations $violations, antenna violations $antenna_nets"
+    report_usage "route round $round" $step_start
+
+    # Rerouted nets can break the antenna rule again
+    set antenna_round 0
+    while {$antenna_nets > 0 && $antenna_round < 3} {
+        incr antenna_round
+        set step_start [clock seconds]
+        remove_fillers
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        filler_placement $fill_masters
+        global_connect
+        check_placement
+        set violations [route_detail $drc_report]
+        set antenna_nets [check_antennas -report_file $::reports_dir/5_1_eco_antennas.rpt]
+        puts "antenna round $antenna_round: detailed route violations $violations, antenna violations $antenna_nets"
+        report_usage "antenna round $antenna_round" $step_start
+    }
+
+    # The children time the database as written
+    set current_db $work_dir/round${round}.odb
+    write_db $current_db
+    set step_start [clock seconds]
+    set timing_now [time_all after$round $current_db ""]
+    report_usage "timing round $round" $step_start
+}
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+write_db $output_db
+puts "saved $output_db"
+
+utl::teeFileAppendBegin $report_file
+foreach line $report_lines {
+    puts $line
+}
+foreach line [lrange [summary_lines $timing_now after] 1 end] {
+    puts $line
+}
+puts "delay cells inserted [llength $inserted]"
+foreach entry $inserted {
+    puts [format "  %-16s %-22s %s" {*}$entry]
+}
+puts "pins left unrepaired [llength $skipped]"
+foreach entry $skipped {
+    puts "  $entry"
+}
+if {$routed} {
+    puts "detailed route violations $violations"
+    puts "antenna violations $antenna_nets"
+}
+utl::teeFileEnd
+report_usage "ECO stage" $session_start
+
+# ----------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------
+
+# Hold is this stage's work, and a hold miss left stops the flow. Delay
+# cells cannot mend a setup miss that routing left, so that is reported,
+# and only a setup loss through the new cells stops the flow.
+set hold_misses  {}
+set setup_misses {}
+set setup_losses {}
+dict for {corner by_mode} $timing_now {
+    dict for {mode lines} $by_mode {
+        lassign [lrange [lindex $lines 0] 1 end] setup_wns setup_tns hold_wns hold_tns
+        set setup_before [lindex [dict get $timing_before $corner $mode] 0 1]
+        if {$hold_wns < 0} {
+            lappend hold_misses "$mode $corner"
+        }
+        if {$setup_wns < 0} {
+            lappend setup_misses "$mode $corner"
+        }
+        if {$setup_wns < $setup_before - 0.01} {
+            lappend setup_losses "$mode $corner"
+        }
+    }
+}
+if {[llength $setup_misses] > 0} {
+    puts "WARNING setup misses left by routing in [join $setup_misses {, }]"
+}
+if {$violations > 0} {
+    error "detailed route left $violations violations, see $drc_report"
+}
+if {$antenna_nets > 0} {
+    error "$antenna_nets nets break the antenna rules, see $::reports_dir/5_1_eco_antennas.rpt"
+}
+if {[llength $hold_misses] > 0} {
+    error "hold still misses in [join $hold_misses {, }], see $report_file"
+}
+if {[llength $setup_losses] > 0} {
+    error "the delay cells cost setup in [join $setup_losses {, }], see $report_file"
+}
