@@ -63,8 +63,11 @@ $(STAMP_DIR)/cts.md5: FORCE
 $(STAMP_DIR)/route.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/cts.md5 $(LOAD_FILES) $(wildcard flow/scripts/5_*.tcl))
 
+$(STAMP_DIR)/eco.md5: FORCE
+	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) flow/scripts/5_1_eco.tcl)
+
 $(STAMP_DIR)/finish.md5: FORCE
-	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) $(wildcard flow/scripts/6_*.tcl flow/scripts/*.py))
+	$(call stamp,$(STAMP_DIR)/eco.md5 $(LOAD_FILES) $(wildcard flow/scripts/6_*.tcl flow/scripts/*.py))
 
 # ----------------------------------------------------------------------
 # Synthesis through ORFS
@@ -80,7 +83,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 
-.PHONY: all synth synth_report check_sdc early floorplan place cts route finish handoff clean ci ci_model ci_function ci_flow
+.PHONY: all synth synth_report check_sdc early floorplan place cts route eco finish handoff clean ci ci_model ci_function ci_flow
 
 all: finish
 
@@ -139,13 +142,18 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMP_DIR)/route.md5
 	$(OPENROAD) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
-$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/finish.md5
+# The scripted ECO on the routed database mends what routing leaves
+$(BUILD_DIR)/5_1_eco.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
+	$(OPENROAD) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco.log
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_1_eco.odb $(STAMP_DIR)/finish.md5
 	$(OPENROAD) flow/scripts/6_finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
+eco:       $(BUILD_DIR)/5_1_eco.odb
 finish:    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
 # ----------------------------------------------------------------------

@@ -5,7 +5,7 @@
 
 source [file dirname [info script]]/load.tcl
 
-load_stage 5_route.odb
+load_stage 5_1_eco.odb
 
 set block       [ord::get_db_block]
 set script_dir  [file normalize [file dirname [info script]]]
