@@ -30,8 +30,9 @@ are listed in section 2.
    7    37a4183  clock tree      flow    n/a        -1.540    -136.8    -4.599    n/a    n/a    n/a         4
    8    40e2bc4  clock tree      func    29,280     +1.24     0.00      -0.46     n/a    n/a    615,896     8
    9    dfee09f  detailed route  flow    n/a        +0.591    -63.5     -2.03     0      0      n/a         4
-   10   40e2bc4  detailed route  func    29,280     n/a       n/a       n/a       0      0      n/a         8
+   10   40e2bc4  sign-off        func    29,280     -2.725    -125.3    -0.464    0      n/a    615,896     8
    11   40e2bc4  hold ECO        func    +134       -1.633    -38.73    +0.001    0      0      n/a         8
+   12   1d9ba6e  GDS             func    n/a        n/a       n/a       n/a       0      n/a    n/a         8
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -47,3 +48,4 @@ The records below give cause, fix and the figures before and after.
 * ``003_clock_tree.rst``: the stock tree and the planned trunk.
 * ``004_route_standin.rst``: routing and GDS on a stand-in tree.
 * ``005_eco_hold.rst``: hold ECO on the first routed database.
+* ``006_signoff_first.rst``: first sign-off runs on routed layouts.
