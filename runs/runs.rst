@@ -33,6 +33,7 @@ are listed in section 2.
    10   40e2bc4  sign-off        func    29,280     -2.725    -125.3    -0.464    0      n/a    615,896     8
    11   40e2bc4  hold ECO        func    +134       -1.633    -38.73    +0.001    0      0      n/a         8
    12   1d9ba6e  GDS             func    n/a        n/a       n/a       n/a       0      n/a    n/a         8
+   13   1d9ba6e  ECO round 1     func    +310       +0.900    0.00      -0.033    0      n/a    n/a         4
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -49,3 +50,4 @@ The records below give cause, fix and the figures before and after.
 * ``004_route_standin.rst``: routing and GDS on a stand-in tree.
 * ``005_eco_hold.rst``: hold ECO on the first routed database.
 * ``006_signoff_first.rst``: first sign-off runs on routed layouts.
+* ``007_eco_setup.rst``: setup and hold ECO on the second routed layout.

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # 5_1_eco.tcl
-# Hold repair by delay cells on the routed database
+# Setup and hold repair on the routed database
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
@@ -153,6 +153,12 @@ read_slow_liberty
 read_db $input_db
 set block [ord::get_db_block]
 
+# The session repairs in the flow's own mode, which times the functional
+# and test paths together at the slow corner.
+unset -nocomplain ::env(SIGNOFF_MODE)
+set ::clock_tree_built 1
+read_constraints
+
 # The tree stage's database has no wiring. An ECO tried there is judged
 # with placement parasitics and leaves routing to the route stage.
 set routed 0
@@ -291,6 +297,29 @@ proc chain_delay {chain corner bound} {
 }
 
 # ----------------------------------------------------------------------
+# Net layout
+# ----------------------------------------------------------------------
+
+# Pins of each signal net with their cell, master and place. A net whose
+# entry differs after the edits has lost its wiring's fit and is rerouted.
+proc net_layout {block} {
+    set layout {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$inst getMaster] getName] \
+                              [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set layout [$net getName] [lsort $pins]
+    }
+    return $layout
+}
+
+# ----------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------
 
@@ -338,8 +367,17 @@ set violations   0
 set antenna_nets 0
 set inserted     {}
 set skipped      {}
+set setup_added  {}
+set setup_sized  {}
 set current_db   $input_db
 set timing_now   $timing_before
+
+# Setup repair reads the extracted SPEF, and a net that it changes is
+# then estimated without wire. A tighter slew limit therefore makes it
+# size up every weak driver of a long net from the extracted load, and
+# the margin covers the nets whose wire it no longer sees.
+set repair_slew         1.5
+set repair_setup_margin 0.30
 
 for {set round 1} {$round <= $max_rounds} {incr round} {
 
@@ -367,45 +405,136 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
     }
-    if {[dict size $needs] == 0} {
-        break
-    }
 
-    # Setup room through each load pin, in every corner and mode
-    set step_start [clock seconds]
-    set pins_file $work_dir/round${round}_pins.txt
-    set output [open $pins_file w]
-    puts $output [dict keys $needs]
-    close $output
-    set timing_pins [time_all round$round $current_db $pins_file]
-    set room {}
-    dict for {corner by_mode} $timing_pins {
+    # Setup misses by corner and mode
+    set setup_misses {}
+    dict for {corner by_mode} $timing_now {
         dict for {mode lines} $by_mode {
-            foreach line $lines {
-                if {[lindex $line 0] ne "pin"} {
-                    continue
-                }
-                lassign $line - name slack_min slack_max
-                if {![dict exists $room $name] || [dict get $room $name] > $slack_max} {
-                    dict set room $name $slack_max
-                }
+            if {[lindex $lines 0 1] < 0} {
+                lappend setup_misses "$mode $corner"
             }
         }
     }
-    report_usage "pin slack round $round" $step_start
+    if {[dict size $needs] == 0 && [llength $setup_misses] == 0} {
+        break
+    }
+    puts "round $round: [dict size $needs] hold pins, setup misses in [llength $setup_misses] runs"
+
+    # Setup room through each load pin, in every corner and mode. Where
+    # setup is repaired below, the slow corner's room is read afresh
+    # after the repair.
+    set room {}
+    if {[dict size $needs] > 0} {
+        set step_start [clock seconds]
+        set pins_file $work_dir/round${round}_pins.txt
+        set output [open $pins_file w]
+        puts $output [dict keys $needs]
+        close $output
+        set timing_pins [time_all round$round $current_db $pins_file]
+        dict for {corner by_mode} $timing_pins {
+            if {$corner eq "slow" && [llength $setup_misses] > 0} {
+                continue
+            }
+            dict for {mode lines} $by_mode {
+                foreach line $lines {
+                    if {[lindex $line 0] ne "pin"} {
+                        continue
+                    }
+                    lassign $line - name slack_min slack_max
+                    if {![dict exists $room $name] || [dict get $room $name] > $slack_max} {
+                        dict set room $name $slack_max
+                    }
+                }
+            }
+        }
+        report_usage "pin slack round $round" $step_start
+    }
 
     # ------------------------------------------------------------------
     # Edits
     # ------------------------------------------------------------------
 
+    # In a round after the first, the detailed router's callbacks see
+    # every fill cell that remove_fillers deletes, which took over five
+    # minutes on the full layout.
     set step_start [clock seconds]
     if {$routed} {
         remove_fillers
         global_route -start_incremental
     }
 
+    set masters_before {}
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
+    set layout_before [net_layout $block]
+
+    # ------------------------------------------------------------------
+    # Setup repair
+    # ------------------------------------------------------------------
+
+    if {[llength $setup_misses] > 0} {
+        if {$routed} {
+            read_spef $spef_of($current_db)
+        } else {
+            estimate_parasitics -placement
+        }
+        report_worst_slack -max -digits 3
+
+        # Clock nets and the nets at the pads stay as they are. Registers,
+        # latches and clock gates keep their size, since a new master would
+        # move a clock pin. They are barred as masters, not held, because
+        # a held cell refuses a buffer on its data pins (RSZ-3006).
+        set held_nets {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+                lappend held_nets [sta::find_net [$net getName]]
+            }
+        }
+        set clocked_masters [get_lib_cells {*/sg13g2_*df* */sg13g2_*lgcp* */sg13g2_dlh* */sg13g2_dll*}]
+        set_dont_touch $held_nets
+        set_dont_use $clocked_masters
+
+        set_max_transition $repair_slew [current_design]
+        repair_design
+        repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
+        report_worst_slack -max -digits 3
+        unset_dont_touch $held_nets
+        unset_dont_use $clocked_masters
+
+        dict for {load_pin by_corner} $needs {
+            set pin [get_pins -quiet $load_pin]
+            if {$pin eq ""} {
+                continue
+            }
+            set slack_max [get_property $pin slack_max]
+            if {![dict exists $room $load_pin] || [dict get $room $load_pin] > $slack_max} {
+                dict set room $load_pin $slack_max
+            }
+        }
+
+        foreach inst [$block getInsts] {
+            set name   [$inst getName]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $masters_before $name]} {
+                lappend setup_added [list $name $master]
+            } elseif {[dict get $masters_before $name] ne $master} {
+                lappend setup_sized [list $name [dict get $masters_before $name] $master]
+            }
+        }
+        puts "round $round: setup repair added [llength $setup_added] cells, resized [llength $setup_sized]"
+        report_usage "setup repair round $round" $step_start
+    }
+
+    # ------------------------------------------------------------------
+    # Hold delay cells
+    # ------------------------------------------------------------------
+
+    set step_start [clock seconds]
     set new_cells {}
-    set touched_nets {}
     dict for {load_pin by_corner} $needs {
         set target [get_pins -quiet $load_pin]
         if {$target eq ""} {
@@ -457,16 +586,22 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             [[$cell findITerm X] getNet] rename eco_hold_net_$index
             lappend new_cells $cell
             lappend inserted [list $name $master $load_pin]
-            foreach pin_name {A X} {
-                lappend touched_nets [[$cell findITerm $pin_name] getNet]
-            }
             set target [get_pins $name/A]
         }
     }
     puts "round $round: [llength $new_cells] delay cells, [llength $skipped] pins left"
     report_usage "edits round $round" $step_start
 
-    if {[llength $new_cells] == 0} {
+    # Cells that the repairs added or resized
+    set movable {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend movable $inst
+        }
+    }
+
+    if {[llength $movable] == 0} {
         if {$routed} {
             global_route -end_incremental
             filler_placement $fill_masters
@@ -479,11 +614,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # Legalisation with the rest of the layout held
     # ------------------------------------------------------------------
 
-    # Only the new cells may move. Every other instance is locked for the
-    # placer and gets its own status back afterwards.
+    # Only new and resized cells may move. Every other instance is locked
+    # for the placer and gets its own status back afterwards.
+    set movable_names {}
+    foreach inst $movable {
+        dict set movable_names [$inst getName] 1
+    }
     set held {}
     foreach inst [$block getInsts] {
-        if {[lsearch -exact $new_cells $inst] >= 0} {
+        if {[dict exists $movable_names [$inst getName]]} {
             continue
         }
         set status [$inst getPlacementStatus]
@@ -511,11 +650,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # ------------------------------------------------------------------
 
     set step_start [clock seconds]
-    foreach net [lsort -unique $touched_nets] {
+    set layout_after [net_layout $block]
+    set touched 0
+    set clock_touched {}
+    dict for {name pins} $layout_after {
+        if {[dict exists $layout_before $name] && [dict get $layout_before $name] eq $pins} {
+            continue
+        }
+        set net [$block findNet $name]
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend clock_touched $name
+        }
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
+        incr touched
     }
+    puts "round $round: $touched nets rerouted, clock nets among them [llength $clock_touched]"
     global_route -end_incremental
 
     filler_placement $fill_masters
@@ -583,6 +734,22 @@ foreach line $report_lines {
 foreach line [lrange [summary_lines $timing_now after] 1 end] {
     puts $line
 }
+set added_by_master {}
+foreach entry $setup_added {
+    dict incr added_by_master [lindex $entry 1]
+}
+puts "setup repair cells added [llength $setup_added]"
+dict for {master count} $added_by_master {
+    puts [format "  %-22s %5d" $master $count]
+}
+set sized_by_change {}
+foreach entry $setup_sized {
+    dict incr sized_by_change "[lindex $entry 1] to [lindex $entry 2]"
+}
+puts "setup repair cells resized [llength $setup_sized]"
+dict for {change count} $sized_by_change {
+    puts [format "  %-44s %5d" $change $count]
+}
 puts "delay cells inserted [llength $inserted]"
 foreach entry $inserted {
     puts [format "  %-16s %-22s %s" {*}$entry]
@@ -602,29 +769,18 @@ report_usage "ECO stage" $session_start
 # Stage checks
 # ----------------------------------------------------------------------
 
-# Hold is this stage's work, and a hold miss left stops the flow. Delay
-# cells cannot mend a setup miss that routing left, so that is reported,
-# and only a setup loss through the new cells stops the flow.
 set hold_misses  {}
 set setup_misses {}
-set setup_losses {}
 dict for {corner by_mode} $timing_now {
     dict for {mode lines} $by_mode {
         lassign [lrange [lindex $lines 0] 1 end] setup_wns setup_tns hold_wns hold_tns
-        set setup_before [lindex [dict get $timing_before $corner $mode] 0 1]
         if {$hold_wns < 0} {
             lappend hold_misses "$mode $corner"
         }
         if {$setup_wns < 0} {
             lappend setup_misses "$mode $corner"
         }
-        if {$setup_wns < $setup_before - 0.01} {
-            lappend setup_losses "$mode $corner"
-        }
     }
-}
-if {[llength $setup_misses] > 0} {
-    puts "WARNING setup misses left by routing in [join $setup_misses {, }]"
 }
 if {$violations > 0} {
     error "detailed route left $violations violations, see $drc_report"
@@ -635,6 +791,6 @@ if {$antenna_nets > 0} {
 if {[llength $hold_misses] > 0} {
     error "hold still misses in [join $hold_misses {, }], see $report_file"
 }
-if {[llength $setup_losses] > 0} {
-    error "the delay cells cost setup in [join $setup_losses {, }], see $report_file"
+if {[llength $setup_misses] > 0} {
+    error "setup still misses in [join $setup_misses {, }], see $report_file"
 }
