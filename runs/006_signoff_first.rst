@@ -20,7 +20,10 @@ signoff/keta_sfp.toml`` ran on it with six cores (build/signoff/pass1).
 Run 12 repeats the flow from the same placement with the balanced clock
 tree of commit 1d9ba6e, in its own build folder, and without the ECO
 stage, which was added to the flow after it had started. Its sign-off run
-(build/signoff/pass2) had not finished when this record was written.
+(build/signoff/pass2) passed every check it reached, up to grid, and was
+then ended by the kernel's out-of-memory killer (exit 137, a 14.5 GB
+process), while run 10's sign-off with its DRC and two ECO runs shared the
+48 GB. It was not restarted in this session.
 
 2. Results of run 10
 ====================
@@ -97,6 +100,7 @@ on its routed database, both with estimated rather than extracted wires.
 ==============
 
 DRC of run 10 was still running when this record was written. Sign-off of
-run 12 had not finished. The gate-level bench, the mutant check of the full
+run 12 stopped at the out-of-memory kill. Sign-off runs need the machine
+to themselves, or fewer cores. The gate-level bench, the mutant check of the full
 run and the idle, partial-load and MBIST power runs were not finished, so
 the power ratios are open.
