@@ -123,7 +123,7 @@ check_sdc: $(BUILD_DIR)/1_synth.odb
 	done
 
 early: $(BUILD_DIR)/1_synth.odb
-	signoff run signoff/keta_sfp.toml --early $(BUILD_DIR)/1_synth.v
+	$(SIGNOFF) --early $(BUILD_DIR)/1_synth.v
 
 # ----------------------------------------------------------------------
 # Physical stages
@@ -142,9 +142,16 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMP_DIR)/route.md5
 	$(OPENROAD) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
-# The scripted ECO on the routed database mends what routing leaves
-$(BUILD_DIR)/5_1_eco.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
-	$(OPENROAD) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco.log
+# The scripted ECO on the routed database mends what routing leaves, one
+# round a session. Each repairs setup where it misses and adds hold delay
+# cells, and the second fails the stage if either still misses.
+$(BUILD_DIR)/5_1_eco_1.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
+	ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_OUTPUT=$@ ECO_FINAL=0 \
+	    $(OPENROAD) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco_1.log
+
+$(BUILD_DIR)/5_1_eco.odb: $(BUILD_DIR)/5_1_eco_1.odb
+	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_FINAL=1 \
+	    $(OPENROAD) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco.log
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_1_eco.odb $(STAMP_DIR)/finish.md5
 	$(OPENROAD) flow/scripts/6_finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
@@ -167,7 +174,8 @@ handoff: $(BUILD_DIR)/6_final.odb flow/scripts/7_handoff.tcl
 # Continuous integration
 # ----------------------------------------------------------------------
 
-SIGNOFF_OUT = $(CURDIR)/build/signoff
+SIGNOFF_OUT ?= $(abspath $(BUILD_DIR)/..)/signoff
+SIGNOFF      = signoff run signoff/keta_sfp.toml -D build=$(BUILD_DIR)
 CI_CORES   ?= 8
 
 ci: ci_model ci_function ci_flow
@@ -176,10 +184,10 @@ ci_model:
 	python3 -m pytest -q tests/test_model.py
 
 ci_function:
-	signoff run signoff/keta_sfp.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
 
 ci_flow: place check_sdc
-	signoff run signoff/keta_sfp.toml --early $(BUILD_DIR)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_early
+	$(SIGNOFF) --early $(BUILD_DIR)/3_place.odb -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_early
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/3_place.def --chains $(REPORT_DIR)/scan_chains.rpt
 
 # ----------------------------------------------------------------------
@@ -187,6 +195,9 @@ ci_flow: place check_sdc
 # ----------------------------------------------------------------------
 
 SIGNOFF_CORES ?= 12
+
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 FINAL         = $(BUILD_DIR)/6_final
 
 .PHONY: signoff signoff_run power_runs checks
@@ -199,15 +210,15 @@ signoff: finish
 	exit $$status
 
 signoff_run:
-	signoff run signoff/keta_sfp.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keta_sfp
+	$(SIGNOFF) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/keta_sfp
 
 # The same power check on the idle, partial-load and MBIST runs
 power_runs:
 	status=0; \
-	signoff run signoff/keta_sfp.toml --only power -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/power_workload || status=1; \
+	$(SIGNOFF) --only power -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/power_workload || status=1; \
 	for run in idle partial mbist; do \
 	    case $$run in partial) window=partial;; idle) window=idle;; mbist) window=mbist;; esac; \
-	    signoff run signoff/keta_sfp.toml --only power -j $(SIGNOFF_CORES) \
+	    $(SIGNOFF) --only power -j $(SIGNOFF_CORES) \
 	        -D power_run=test=$$run -D power_from=$${window}_start_ns -D power_to=$${window}_end_ns \
 	        --out $(SIGNOFF_OUT)/power_$$run || status=1; \
 	done; \
@@ -215,13 +226,14 @@ power_runs:
 
 checks:
 	status=0; \
-	python3 scripts/power_ratio.py || status=1; \
+	python3 scripts/power_ratio.py --workload $(SIGNOFF_OUT)/power_workload --idle $(SIGNOFF_OUT)/power_idle \
+	    --partial $(SIGNOFF_OUT)/power_partial --mbist $(SIGNOFF_OUT)/power_mbist || status=1; \
 	DATABASE=$(FINAL).odb openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
 	python3 scripts/gating_share.py $(FINAL).v || status=1; \
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL).gds || status=1; \
 	python3 tests/reset_x/run.py || status=1; \
 	python3 tests/reset_x/run.py $(FINAL).v || status=1; \
-	python3 tests/scan_shift/run.py $(FINAL).v || status=1; \
+	python3 tests/scan_shift/run.py $(FINAL).v --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
 

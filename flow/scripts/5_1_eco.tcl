@@ -134,17 +134,25 @@ set session_start [clock seconds]
 
 set input_db    [env_or ECO_INPUT  $::results_dir/5_route.odb]
 set output_db   [env_or ECO_OUTPUT $::results_dir/5_1_eco.odb]
-set work_dir    $::results_dir/eco
-set report_file $::reports_dir/5_1_eco.rpt
+set output_name [file rootname [file tail $output_db]]
+set work_dir    $::results_dir/$output_name
+set report_file $::reports_dir/$output_name.rpt
 file mkdir $work_dir
 file delete $report_file
 
+# A second round in the same session stalled for over half an hour in
+# remove_fillers, so the Makefile runs one round a session, and only the
+# last session fails the stage on a timing miss.
+set final_session [env_or ECO_FINAL 1]
+
+# Sign-off's extraction read one input path 0.035 ns worse than this
+# stage's own, so endpoints are mended up to 0.06 ns of hold slack.
 # Chains are chosen for 0.05 ns more hold than the margin, since on the
 # tree database they delayed up to 0.04 ns less than the table below.
-set hold_margin  0.03
+set hold_margin  0.06
 set chain_margin 0.05
 set setup_margin 0.20
-set max_rounds   2
+set max_rounds   [env_or ECO_ROUNDS 1]
 set modes        {func mbist shift}
 set corners      {slow fast}
 set jobs         [env_or NUM_CORES 4]
@@ -335,13 +343,13 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
-set drc_report   $::reports_dir/5_1_eco_drc.rpt
+set drc_report   $::reports_dir/${output_name}_drc.rpt
 
 proc route_detail {drc_report} {
     file delete $drc_report
     detailed_route \
         -output_drc           $drc_report \
-        -output_maze          $::results_dir/5_1_eco_maze.log \
+        -output_maze          $work_dir/maze.log \
         -drc_report_iter_step 5 \
         -save_guide_updates \
         -verbose 1
@@ -415,7 +423,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             }
         }
     }
-    if {[dict size $needs] == 0 && [llength $setup_misses] == 0} {
+    set repair_now [expr {[llength $setup_misses] > 0}]
+    if {[dict size $needs] == 0 && !$repair_now} {
         break
     }
     puts "round $round: [dict size $needs] hold pins, setup misses in [llength $setup_misses] runs"
@@ -432,7 +441,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         close $output
         set timing_pins [time_all round$round $current_db $pins_file]
         dict for {corner by_mode} $timing_pins {
-            if {$corner eq "slow" && [llength $setup_misses] > 0} {
+            if {$corner eq "slow" && $repair_now} {
                 continue
             }
             dict for {mode lines} $by_mode {
@@ -473,7 +482,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # Setup repair
     # ------------------------------------------------------------------
 
-    if {[llength $setup_misses] > 0} {
+    if {$repair_now} {
         if {$routed} {
             read_spef $spef_of($current_db)
         } else {
@@ -692,7 +701,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    set antenna_nets [check_antennas -report_file $::reports_dir/5_1_eco_antennas.rpt]
+    set antenna_nets [check_antennas -report_file $::reports_dir/${output_name}_antennas.rpt]
     puts "round $round: detailed route violations $violations, antenna violations $antenna_nets"
     report_usage "route round $round" $step_start
 
@@ -707,7 +716,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         global_connect
         check_placement
         set violations [route_detail $drc_report]
-        set antenna_nets [check_antennas -report_file $::reports_dir/5_1_eco_antennas.rpt]
+        set antenna_nets [check_antennas -report_file $::reports_dir/${output_name}_antennas.rpt]
         puts "antenna round $antenna_round: detailed route violations $violations, antenna violations $antenna_nets"
         report_usage "antenna round $antenna_round" $step_start
     }
@@ -786,11 +795,13 @@ if {$violations > 0} {
     error "detailed route left $violations violations, see $drc_report"
 }
 if {$antenna_nets > 0} {
-    error "$antenna_nets nets break the antenna rules, see $::reports_dir/5_1_eco_antennas.rpt"
+    error "$antenna_nets nets break the antenna rules, see $::reports_dir/${output_name}_antennas.rpt"
 }
-if {[llength $hold_misses] > 0} {
+if {!$final_session} {
+    puts "first session: hold misses in [llength $hold_misses] runs, setup misses in [llength $setup_misses] runs"
+} elseif {[llength $hold_misses] > 0} {
     error "hold still misses in [join $hold_misses {, }], see $report_file"
 }
-if {[llength $setup_misses] > 0} {
+if {$final_session && [llength $setup_misses] > 0} {
     error "setup still misses in [join $setup_misses {, }], see $report_file"
 }

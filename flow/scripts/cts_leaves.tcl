@@ -10,12 +10,16 @@
 # clock pins and the out_clk pad) get a buffer for each cluster. Every
 # sink of the root net is then a gate or a tap, and the tree builder
 # makes one balanced tree for all of them.
+#
+# The leaf load is 22 fF. At 30 fF, 51 flop clock pins behind the gate
+# copies reached 162 ps of slew at the typical corner once routed, over
+# the limit of 150 ps.
 
 set gate_master     sg13g2_slgcp_1
 set tap_master      [env_or CTS_TAP_BUFFER sg13g2_buf_2]
 set out_clk_master  [env_or CTS_OUT_CLK_BUFFER sg13g2_buf_8]
 set leaf_sinks      8
-set leaf_load_ff    30.0
+set leaf_load_ff    22.0
 set sink_pin_ff     3.0
 set wire_ff_per_um  0.145
 set row_gap_um      150

@@ -100,7 +100,7 @@ def main():
             fail(f"{tool} is not on PATH")
 
     kind = "netlist" if arguments.netlist else "rtl"
-    work = arguments.work or os.path.join(ROOT, "build", "reset_x", kind)
+    work = os.path.abspath(arguments.work or os.path.join(ROOT, "build", "reset_x", kind))
     os.makedirs(work, exist_ok=True)
 
     # Design sources
