@@ -32,6 +32,7 @@ proc report_usage {step start} {
 if {$role eq "extract"} {
     read_slow_liberty
     read_db $::env(ECO_DB)
+    set_via_resistance
     define_process_corner -ext_model_index 0 $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $::env(ECO_SPEF)
@@ -145,8 +146,9 @@ file delete $report_file
 # last session fails the stage on a timing miss.
 set final_session [env_or ECO_FINAL 1]
 
-# Sign-off's extraction read one input path 0.035 ns worse than this
-# stage's own, so endpoints are mended up to 0.06 ns of hold slack.
+# Sign-off read one input path 0.035 ns worse than this stage's own
+# extraction did in run 14, before the via resistances agreed. Endpoints
+# are mended up to 0.06 ns of hold slack to cover what differs still.
 # Chains are chosen for 0.05 ns more hold than the margin, since on the
 # tree database they delayed up to 0.04 ns less than the table below.
 set hold_margin  0.06

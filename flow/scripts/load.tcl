@@ -89,6 +89,34 @@ proc read_constraints {} {
     }
     read_sdc $::sdc_file
     source $::kit_dir/setRC.tcl
+    set_via_resistance
+}
+
+# The platform's setRC.tcl gives Via1 to Via4 2 ohms a cut and writes it
+# into the database, where the technology LEF gives 20. With 2 ohms the
+# stage's own extraction read a via-heavy path 0.74 ns faster than
+# sign-off did (run 14), so the LEF's values are set back.
+proc set_via_resistance {} {
+    set input [open $::kit_dir/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut   0
+    set ohms  {}
+    foreach line [split [read $input] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> value]} {
+            dict set ohms $layer $value
+        }
+    }
+    close $input
+    if {![dict exists $ohms Via1]} {
+        error "no cut resistance for Via1 in the technology LEF"
+    }
+    dict for {layer value} $ohms {
+        set_layer_rc -via $layer -resistance [expr {$value / 1000.0}]
+    }
 }
 
 proc save_stage {db_name} {
