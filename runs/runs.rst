@@ -34,6 +34,7 @@ are listed in section 2.
    11   40e2bc4  hold ECO        func    +134       -1.633    -38.73    +0.001    0      0      n/a         8
    12   1d9ba6e  GDS             func    n/a        n/a       n/a       n/a       0      n/a    n/a         8
    13   1d9ba6e  ECO round 1     func    +310       +0.900    0.00      -0.033    0      n/a    n/a         4
+   14   61f0268  timing checks   all     n/a        +0.159    0.00      -0.166    n/a    n/a    n/a         6
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -51,3 +52,5 @@ The records below give cause, fix and the figures before and after.
 * ``005_eco_hold.rst``: hold ECO on the first routed database.
 * ``006_signoff_first.rst``: first sign-off runs on routed layouts.
 * ``007_eco_setup.rst``: setup and hold ECO on the second routed layout.
+* ``008_signoff_eco.rst``: sign-off timing on the first ECO round, and
+  the via resistances.
