@@ -195,6 +195,7 @@ ci_flow: place check_sdc
 # ----------------------------------------------------------------------
 
 SIGNOFF_CORES ?= 12
+POWER_CORES   ?= 3
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -202,10 +203,11 @@ FINAL         = $(BUILD_DIR)/6_final
 
 .PHONY: signoff signoff_run power_runs checks
 
+# The power runs take about 25 minutes each, so they run beside the full
+# sign-off run, whose own power check serves as the full-load figure.
 signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory signoff_run || status=1; \
-	$(MAKE) --no-print-directory power_runs || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff_run power_runs || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
@@ -215,18 +217,16 @@ signoff_run:
 # The same power check on the idle, partial-load and MBIST runs
 power_runs:
 	status=0; \
-	$(SIGNOFF) --only power -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/power_workload || status=1; \
 	for run in idle partial mbist; do \
-	    case $$run in partial) window=partial;; idle) window=idle;; mbist) window=mbist;; esac; \
-	    $(SIGNOFF) --only power -j $(SIGNOFF_CORES) \
-	        -D power_run=test=$$run -D power_from=$${window}_start_ns -D power_to=$${window}_end_ns \
+	    $(SIGNOFF) --only power -j $(POWER_CORES) \
+	        -D power_run=test=$$run -D power_from=$${run}_start_ns -D power_to=$${run}_end_ns \
 	        --out $(SIGNOFF_OUT)/power_$$run || status=1; \
 	done; \
 	exit $$status
 
 checks:
 	status=0; \
-	python3 scripts/power_ratio.py --workload $(SIGNOFF_OUT)/power_workload --idle $(SIGNOFF_OUT)/power_idle \
+	python3 scripts/power_ratio.py --workload $(SIGNOFF_OUT)/keta_sfp --idle $(SIGNOFF_OUT)/power_idle \
 	    --partial $(SIGNOFF_OUT)/power_partial --mbist $(SIGNOFF_OUT)/power_mbist || status=1; \
 	DATABASE=$(FINAL).odb openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
 	python3 scripts/gating_share.py $(FINAL).v || status=1; \

@@ -42,7 +42,7 @@ def core_power(folder):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--workload", default="build/signoff/power_workload")
+parser.add_argument("--workload", default="build/signoff/keta_sfp")
 parser.add_argument("--idle", default="build/signoff/power_idle")
 parser.add_argument("--partial", default="build/signoff/power_partial")
 parser.add_argument("--mbist", default="build/signoff/power_mbist")
