@@ -107,7 +107,7 @@ sign-off checks by their names in the sign-off report.
        is 2,560 um, exactly the 32 east pads with no room for the fillers
        that the supply pads need.
      - medium
-     - The die is 3,250 um, derived by the pad script from the pad count and
+     - The die is 3,240 um, derived by the pad script from the pad count and
        the fillers. The core stays about 2.37 mm at 52%.
      - drc check of the pad ring, floorplan check in CI
    * - R9
@@ -116,7 +116,9 @@ sign-off checks by their names in the sign-off report.
        it with about 38 fF.
      - low
      - A gate drives at most six flops where they are spread along a macro
-       edge, or drives a buffer.
+       edge, or drives a buffer. Leaves are clustered to 22 fF, since at
+       30 fF the routed clock pins reached 162 ps at the typical corner
+       (run 14).
      - clocks check (clock-pin slew), electrical check, clock tree
        measurement script
    * - R10

@@ -24,7 +24,7 @@ FPGA must provide around them.
 2.1 Pads by side
 ----------------
 
-The die is 3,250 um square with 88 pads on an 80 um pitch. The signal pads of
+The die is 3,240 um square with 88 pads on an 80 um pitch. The signal pads of
 each side are listed below. The pixel pads cluster at the north-west corner,
 with ``pix_a`` on the upper half of the west side and ``pix_b`` on the western
 half of the north side.

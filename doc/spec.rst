@@ -366,9 +366,8 @@ half of the west side, ``pix_b`` on the western half of the north side and
 The east side sets the die. Its 32 pads at 80 um take 2,560 um, and its four
 supply pads need fillers on both sides, at least 40 um of fillers in all. Two
 corners of 180 um and the seal ring with bond-pad offset of 140 um on each
-side add 640 um. The die is therefore at least 3,240 um and is made 3,250 um
-square, which leaves 50 um of fillers on the east side. The pad script derives
-the die from these figures.
+side add 640 um. The die is therefore 3,240 um square, with 40 um of fillers
+on the east side. The pad script derives the die from these figures.
 
 9.2 Core
 --------

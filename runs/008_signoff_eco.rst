@@ -62,7 +62,8 @@ same. Every stage's estimates and the ECO's SPEF then use 20 ohms a cut
 on Via1 to Via4, 4 ohms on TopVia1 and 2.2 ohms on TopVia2.
 
 The route stage repairs slew and capacitance on the global route, with
-a margin of 20% on both, then repairs setup with a margin of 0.1 ns.
+a margin of 20% on both, then repairs setup with the flow settings'
+setup margin, which is 0 ns.
 After each repair the changed nets are routed again incrementally. The
 output bus is left out of this repair, because with both corners loaded
 out_clk's latency mixes them.

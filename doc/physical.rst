@@ -1,0 +1,1011 @@
+.. ----------------------------------------------------------------------
+.. physical.rst
+.. Keta-SFP physical design datasheet
+.. ----------------------------------------------------------------------
+
+====================================
+Keta-SFP physical design datasheet
+====================================
+
+1. Stages and databases
+=======================
+
+Keta-SFP is laid out as one flat level, ``keta_sfp``, in IHP SG13G2. The die
+is 3,240 um square with a ring of 88 pads, and its core holds nine SRAM macros
+and about 30,000 placed standard cells clocked by ``pclk`` at 100 MHz.
+
+Synthesis runs in OpenROAD-flow-scripts with the project's own Yosys script.
+Every later stage is a project script that the Makefile runs in OpenROAD. It
+reads the database of the stage before it and writes its own into
+``build/keta_sfp``, with reports in ``build/keta_sfp/reports`` and logs in
+``build/keta_sfp/logs``. A stage is rebuilt only when the checksum of its
+inputs changes, so a kept build folder is reused after a fresh checkout. The
+stages are listed below in flow order.
+
+.. table:: Stages
+
+   =========================  =============  ==================================================================  ===========================================
+   Stage                      Make target    Script                                                              Database written
+   =========================  =============  ==================================================================  ===========================================
+   Synthesis                  ``synth``      ``flow/synth/synth.tcl``                                            ``1_synth.odb``, ``1_synth.v``
+   Pad ring, die and core     ``floorplan``  ``flow/scripts/2_1_floorplan.tcl``                                  ``2_1_floorplan.odb``
+   Macro placement            ``floorplan``  ``flow/scripts/2_2_macro_place.tcl``                                ``2_2_macro_place.odb``
+   Scan replacement           ``floorplan``  ``flow/scripts/2_3_scan_replace.tcl``                               ``2_3_scan_replace.odb``
+   Power grid                 ``floorplan``  ``flow/scripts/2_4_power_grid.tcl``                                 ``2_floorplan.odb``
+   Placement and scan chains  ``place``      ``flow/scripts/3_place.tcl``, ``scan_stitch.tcl``                   ``3_place.odb``, ``3_place.def``
+   Clock tree and repair      ``cts``        ``flow/scripts/4_cts.tcl``, ``cts_leaves.tcl``, ``cts_trunk.tcl``   ``4_1_tree.odb``, ``4_cts.odb``
+   Routing                    ``route``      ``flow/scripts/5_route.tcl``                                        ``5_route.odb``
+   ECO, first session         ``eco``        ``flow/scripts/5_1_eco.tcl``                                        ``5_1_eco_1.odb``
+   ECO, second session        ``eco``        ``flow/scripts/5_1_eco.tcl``                                        ``5_1_eco.odb``
+   Finishing                  ``finish``     ``flow/scripts/6_finish.tcl``, ``seal_fill.py``, ``activ_fill.py``  ``6_final.odb``, ``.def``, ``.v``, ``.gds``
+   Hand-off views             ``handoff``    ``flow/scripts/7_handoff.tcl``                                      none (the script is not in the repository)
+   =========================  =============  ==================================================================  ===========================================
+
+The four floorplan steps run in one session from
+``flow/scripts/2_floorplan.tcl``, and each can also be run alone on the
+database before it. The clock tree stage and the routing stage load the slow
+and fast views ahead of the database, so each needs a session of its own.
+
+Synthesis is flat, with the slang front end and ABC's area script at a 10 ns
+target. Yosys maps every register enable to an sg13g2_slgcp_1 clock gate and
+wires each gate's test enable (SCE) to the core's ``scan_en`` net. Registers
+keep their RTL names for the equivalence and scan reports. Every pad cell
+carries a keep attribute, so that the pad ring finds all 88, and the pad cells
+are barred from mapping, because ABC would otherwise take input pads for
+buffers. The buffers that ABC leaves are removed at the start of the floorplan
+stage, and repair puts back the ones that timing needs.
+
+The stages read the kit's technology, standard-cell, I/O, 70 um bond-pad and
+SRAM LEF. Synthesis, floorplan and placement time at slow_1p08V_125C, and the
+clock tree, routing and ECO stages add fast_1p32V_m40C. The SRAM fast views
+are named for -55 C and stand in for the fast corner. The kit's SRAM views
+give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is 1 pF,
+which stops repair_design (RSZ-0169). The Makefile therefore writes run-time
+copies into the build folder with 0.064 pF, and every stage reads those.
+
+2. Floorplan
+============
+
+2.1 Die and core
+----------------
+
+The pad script derives the die from the longest pad row. A row holds its pads
+at 80 um and 5 um of I/O filler on each side of every supply pad. The east row
+is the longest, with 32 pads and four supply pads that each stand between
+signal pads, so it needs 2,600 um. Each end of a row adds a corner cell of 180
+um and 140 um for the 70 um bond pad and the 70 um seal-ring offset. The die
+is therefore 2,600 um + 2 x 180 um + 2 x 140 um, which is 3,240 um square, and
+the pad ring's inner edge lies 320 um inside the die edge.
+
+The core is sized for 52% utilization from the synthesized cell area, the area
+that scan replacement will add and the macro area. The bank stack sets a floor
+under it. The stack's height is four bank rows of 336.46 um, two channels of
+200 um, four halos of 20 um and a north band of 520 um, which comes to
+2,345.84 um. Its width is two banks of 784.48 um, two halos, the 60 um east
+strip and a west band as deep as the north band. The larger of the area figure
+and the floor is rounded to whole sites of 0.48 um and rows of 3.78 um, and
+the core is centred in the die on the same grid, which also keeps the rows on
+the 0.42 um track grid. For the frozen netlist the floor is the larger. The
+core is then 2,345.76 um wide and 2,347.38 um tall, with its origin at x =
+447.36 um and y = 446.04 um, and it leaves 126 um to 127 um between the core
+and the pad ring on every side.
+
+2.2 Pad ring
+------------
+
+The pad order of each side is listed below. West and east run from bottom to
+top, north and south from west to east. Each group spreads its pads evenly
+over its share of the row. Core supply pads stay off the row ends, where a
+straight link from the pad would pass beside the core ring rather than meet
+it.
+
+.. list-table:: Pad order
+   :header-rows: 1
+   :widths: 8 14 78
+
+   * - Side
+     - Share of the row
+     - Pads in order
+   * - West
+     - lower half
+     - IOVSS, VSS, VDD, ``pix_valid``, ``pix_sof``, IOVDD, VDD, VSS
+   * - West
+     - upper half
+     - ``pclk``, ``pix_a[0]`` to ``pix_a[13]``
+   * - North
+     - western half
+     - ``pix_b[0]`` to ``pix_b[13]``
+   * - North
+     - eastern half
+     - IOVDD, VDD, VSS, IOVSS
+   * - East
+     - whole row
+     - ``out_data[0]`` to ``out_data[7]``, IOVDD, ``out_data[8]`` to
+       ``out_data[12]``, VDD, ``out_valid``, ``out_clk``, VSS,
+       ``out_data[13]`` to ``out_data[17]``, IOVSS, ``out_data[18]`` to
+       ``out_data[25]``
+   * - South
+     - whole row
+     - IOVSS, ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD,
+       VSS, ``rst_n``, ``test_mode``, ``scan_en``, VSS, VDD,
+       ``mbist_done``, ``mbist_fail``, IOVDD
+
+The pad counts by side follow. Six VDD and six VSS core pads are spread over
+all four sides, two of each on the west and south sides.
+
+.. table:: Pads by side
+
+   =====  ======  ===  ===  =====  =====  =====
+   Side   Signal  VDD  VSS  IOVDD  IOVSS  Total
+   =====  ======  ===  ===  =====  =====  =====
+   West   17      2    2    1      1      23
+   North  14      1    1    1      1      18
+   East   28      1    1    1      1      32
+   South  9       2    2    1      1      15
+   All    68      6    6    4      4      88
+   =====  ======  ===  ===  =====  =====  =====
+
+Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. The supply pads are
+sg13g2_IOPadVdd, sg13g2_IOPadVss, sg13g2_IOPadIOVdd and sg13g2_IOPadIOVss, and
+the corners sg13g2_Corner. Signal pads are found through the port on their pad
+pin, and a supply pad whose name ends in a side letter and a number
+(``u_pad_vdd_w0``) goes to that side. The script stops if a port has no pad or
+a pad has no place in the plan. The full port list is in the interface
+datasheet, section 2.
+
+Every gap in the rows is filled with I/O fillers from sg13g2_Filler10000 down
+to sg13g2_Filler200. The kit's supply pads break its rules where they abut
+another pad, so each keeps at least 5 um of filler on both sides. The pad
+supply pins are connected to VDD, VSS, IOVDD and IOVSS before abutment joins
+the ring, so that the ring's rails carry those names. A bondpad_70x70 is
+placed on the outer edge of every pad cell. The bond pad brings its port up on
+TopMetal2, and each signal port is moved to the bond pad's Metal5, since
+signals stay at or below Metal5. Supply ports stay on TopMetal2.
+
+2.3 Macro placement
+-------------------
+
+The eight banks stand in two columns and four rows in the south-east of the
+core, and the calibration macro sits on the north band. The slots are listed
+below. Rows are numbered from the south, and the channel is the one that the
+macro's pins face.
+
+.. table:: Macro slots
+
+   =========  ================================  ======  ==========  ===========  =========  =======
+   Macro      Master                            Column  Row         Orientation  Pins face  Channel
+   =========  ================================  ======  ==========  ===========  =========  =======
+   bank 4     RM_IHPSG13_1P_1024x64_c2_bm_bist  west    0           MX           north      lower
+   bank 6     RM_IHPSG13_1P_1024x64_c2_bm_bist  east    0           MX           north      lower
+   bank 5     RM_IHPSG13_1P_1024x64_c2_bm_bist  west    1           R0           south      lower
+   bank 7     RM_IHPSG13_1P_1024x64_c2_bm_bist  east    1           R0           south      lower
+   bank 0     RM_IHPSG13_1P_1024x64_c2_bm_bist  west    2           MX           north      upper
+   bank 2     RM_IHPSG13_1P_1024x64_c2_bm_bist  east    2           MX           north      upper
+   bank 1     RM_IHPSG13_1P_1024x64_c2_bm_bist  west    3           R0           south      upper
+   bank 3     RM_IHPSG13_1P_1024x64_c2_bm_bist  east    3           R0           south      upper
+   ``u_cal``  RM_IHPSG13_1P_512x64_c2_bm_bist   west    north band  R0           south      lanes
+   =========  ================================  ======  ==========  ===========  =========  =======
+
+Bit 2 of the bank number picks the channel, bit 1 the column and bit 0 the
+side of the channel. The event bus from ``bin_map`` therefore splits once at
+the north-west mouth of the stack, and the upper channel, the nearer one to
+``bin_map``, takes banks 0 to 3. Each MBIST pair (banks 0 and 1, 2 and 3, and
+so on) faces itself across one channel.
+
+The east column's east edge lies 60 um inside the core's east edge, which
+keeps a strip clear of macros for the output registers. The west column stands
+two halos (40 um) west of it. Both are snapped down to the site grid from the
+core origin. Row 0 starts one halo above the core's south edge, row 1 one
+channel of 200 um above row 0, row 2 two halos above row 1 and row 3 one
+channel above row 2, each rounded up to the row grid. ``u_cal`` sits in the
+west column with its top one halo below the core's top edge. The script stops
+if the north band is shorter than ``u_cal`` with two halos and 100 um of rows
+for the lanes. All nine macros are locked once placed.
+
+2.4 Rows, halos and blockages
+-----------------------------
+
+Rows use the kit's CoreSite of 0.48 um by 3.78 um and are cut around every
+macro with a halo of 20 um on all sides. The kit's standard-cell library has
+no tap or end-cap cell, and the flow places none. Routing tracks on Metal1 to
+Metal5 are made at 0.48 um in x and 0.42 um in y from the die origin, because
+the kit's own pitches miss the cell grid. TopMetal1 has tracks at 2.28 um from
+1.46 um and TopMetal2 at 4.0 um from 2.0 um.
+
+The macros obstruct Metal1 to Metal3 whole but leave slivers of Metal4 between
+their supply pins. A Metal4 obstruction over each macro outline, which excepts
+the supply nets, keeps signal routes off the macros while the grid still lands
+on their pins. No other routing or placement blockage is made. The fence that
+holds the output registers at the east edge is described in section 7.1.
+
+3. Power grid
+=============
+
+3.1 Core grid
+-------------
+
+The grid is built by pdngen in one voltage domain with VDD and VSS. The
+standard cells' VDD and VSS, the SRAMs' VDD! and VDDARRAY! (to VDD) and VSS!
+(to VSS), and the pad cells' supply pins are joined to the chip's nets by
+global connections. The parts of the grid are listed below.
+
+.. table:: Grid
+
+   ============  ================================================  =======  =======================================  =====================
+   Part          Layer                                             Width    Pitch and spacing                        Offset
+   ============  ================================================  =======  =======================================  =====================
+   Core ring     TopMetal1 (west, east), TopMetal2 (north, south)  10.0 um  5.0 um between VDD and VSS               10.0 um from the core
+   Rails         Metal1, along the rows                            0.44 um  every row, extended to the ring
+   Straps        TopMetal1, vertical                               6.0 um   100 um pitch, 44 um between VDD and VSS  25 um
+   Straps        TopMetal2, horizontal                             4.0 um   100 um pitch, 46 um between VDD and VSS  25 um
+   SRAM stripes  Metal5, horizontal, over each macro               2.0 um   30 um pitch, 13 um between VDD and VSS   8 um
+   ============  ================================================  =======  =======================================  =====================
+
+The rails connect to the TopMetal1 straps through via stacks, and TopMetal1
+connects to TopMetal2. TopMetal2 lines wider than 5 um need 5 um to a parallel
+neighbour over 50 um of run (TM2.bR). The rings are 10 um wide and keep
+exactly that spacing, and the TopMetal2 straps stay at 4 um so that they never
+bring the rule in. The script measures this rule on the finished grid and
+stops on any violation, and ``check_power_grid`` traces VDD and VSS from the
+grid itself.
+
+3.2 Macro grids
+---------------
+
+The SRAMs bring their supplies up only on Metal4, as vertical pins over the
+whole array, and the core grid does not reach them. A macro grid over each of
+the nine SRAMs crosses those pins with the horizontal Metal5 stripes of the
+table above, connects Metal4 to Metal5 and Metal5 to the TopMetal1 straps.
+
+3.3 Pad connections
+-------------------
+
+The core supply pads' supply pins stop short of the pad's inner edge, so
+pdngen finds no pin to join. The script draws a 30 um wide link from every VDD
+pad's TopMetal2 pin and every VSS pad's TopMetal1 rail straight to the pad's
+own ring. Where that ring is the inner one and on the link's layer, the link
+changes to the other TopMetal layer 5 um before the outer ring and overlaps
+itself there by 10 um. The link starts at the middle of the pad pin and moves
+outward along it until it meets its ring over its whole width and clears the
+other net by 5 um. A second pdngen pass adds the vias where the links meet the
+rings. IOVDD and IOVSS run only in the pad ring, joined by abutment. The
+supply ports stay on the bond pads' TopMetal2.
+
+In run 10, sign-off's grid check passed and its static IR drop at the power of
+the workload window was 0.33% on VDD and 0.36% on VSS, against the
+specification's 1.6% at full-load power. Run 12 showed no TM2.bR violation in
+the project's own check on the GDS.
+
+4. Scan
+=======
+
+4.1 Scan flops
+--------------
+
+Every flop is replaced by its scan twin in the floorplan stage, ahead of the
+power grid, because scan replacement crashes on this kit once the grid exists.
+The step stops if any flop is left without scan. Every scan flop's SCE is
+connected to the core-side net of the ``scan_en`` pad. The clock gates' test
+enables follow ``scan_en`` from synthesis on, so every gate is open while the
+chains shift and keeps its function in the capture cycle.
+
+The RTL ties the scan outputs low, and the step removes those ties before any
+timing is run. The timer keeps a pin that was once tied as a constant after it
+is reconnected, and the chain ends would otherwise stay untimed.
+
+4.2 Chains
+----------
+
+Eight chains are stitched after global placement, by location, with
+flow/scripts/scan_stitch.tcl. Their ports are listed below.
+
+.. table:: Scan ports
+
+   ===========================  ==============================================================================
+   Port                         Use in test mode
+   ===========================  ==============================================================================
+   ``test_mode``                held high, selects the scan outputs at the pads and ``pclk`` for the SPI flops
+   ``scan_en``                  shift enable, drives every scan flop's SCE and every clock gate's test enable
+   ``pix_a[k]``, k = 0 to 7     scan input of chain k, taken from the pad's core-side net
+   ``out_data[k]``, k = 0 to 7  scan output of chain k, through the A1 input of the pad's output mux
+   ``rst_n``                    drives every asynchronous reset directly, held while the chains shift
+   ===========================  ==============================================================================
+
+A synchronizer's first stage must never end a chain, so it is kept directly
+ahead of its second stage, whose D input it already drives, and the pair moves
+as one unit. The units are sorted from south to north and cut into eight bands
+of equal flop count, and chain k takes band k. Inside a band the units run
+west to east in columns of 50 um, up one column and down the next. The chains
+and their order are written to ``build/keta_sfp/reports/scan_chains.rpt``.
+
+No lockup latch is inserted. In test mode every flop is clocked by ``pclk`` on
+its rising edge, the SPI flops through the clock mux, so the chains need none
+on paper. The branch behind the clock mux is not balanced to the rest of the
+tree, which section 6.6 describes.
+
+In run 12 the eight chains held 700 or 701 flops each, 5,603 in all, and the
+project's shift simulation passed every chain at 40 ns.
+
+5. Constraints
+==============
+
+5.1 Modes
+---------
+
+One SDC serves every mode. Sign-off sets ``SIGNOFF_MODE`` to ``func``,
+``shift`` or ``mbist``. Without it the file gives the flow's repair mode,
+``flow``, which has the functional clocks and leaves ``test_mode`` and
+``scan_en`` free, so that shift paths get hold repair. The modes are listed
+below.
+
+.. table:: Modes
+
+   =========  ====================================  =====  ===========  =============  ===========  ===========
+   Mode       Used by                               pclk   sck          ``test_mode``  ``scan_en``  BIST enable
+   =========  ====================================  =====  ===========  =============  ===========  ===========
+   ``func``   sign-off, ECO timing                  10 ns  50 ns        0              0            0
+   ``mbist``  sign-off, ECO timing                  10 ns  50 ns        0              0            1
+   ``shift``  sign-off, ECO timing                  40 ns  not created  1              free         free
+   ``flow``   placement, tree, routing, ECO repair  10 ns  50 ns        free           free         free
+   =========  ====================================  =====  ===========  =============  ===========  ===========
+
+``make check_sdc`` reads all four modes on the synthesized netlist and fails
+on any warning or error of the timer, so a pattern that matches nothing stops
+it.
+
+5.2 Clocks
+----------
+
+The clocks are listed below. ``out_clk`` is a generated clock on its output
+port, divided by one from ``pclk``. In shift mode it is timed as an output of
+``pclk`` like the scan outputs beside it, and ``sck`` is not created, because
+the SPI flops take ``pclk`` through the clock mux.
+
+.. table:: Clocks
+
+   ===========  ===============================  =====================  =================  ================
+   Clock        Source                           Period                 Setup uncertainty  Hold uncertainty
+   ===========  ===============================  =====================  =================  ================
+   ``pclk``     port ``pclk``                    10 ns, 40 ns in shift  0.30 ns            0.05 ns
+   ``out_clk``  port ``out_clk``, from ``pclk``  10 ns, not in shift    0.30 ns            0.05 ns
+   ``sck``      port ``spi_sck``                 50 ns, not in shift    1.50 ns            0.05 ns
+   ===========  ===============================  =====================  =================  ================
+
+Clocks are ideal until the tree is built. The flow then sets
+``clock_tree_built`` and reads the SDC again, and every clock is propagated
+from there on. Before the tree, ``out_clk`` gets a latency of 4.5 ns, which
+stands in for its own output pad into 10 pF at the slow corner, since an ideal
+``out_clk`` would leave out the pad that every data path carries. Cell and net
+delays are derated by 5%, early by 0.95 and late by 1.05.
+
+5.3 Port budgets
+----------------
+
+Every input is driven by an sg13g2_buf_4, and every output carries 10 pF. Port
+delays are given against the clock at its pin. The budgets are listed below.
+
+.. table:: Port budgets
+
+   ================================================  ===============================  =========================================  ==============================
+   Ports                                             Clock                            Delay, func and mbist                      Delay, shift
+   ================================================  ===============================  =========================================  ==============================
+   ``pix_valid``, ``pix_sof``, ``pix_a``, ``pix_b``  ``pclk``                         input 4.5 ns max, 1.0 ns min               input 10.0 ns max, 1.0 ns min
+   ``out_valid``, ``out_data``                       ``out_clk`` (``pclk`` in shift)  output 5.0 ns max, 0.0 ns min              output 10.0 ns max, 0.0 ns min
+   ``out_clk``                                       ``pclk``, shift only             generated clock                            output 10.0 ns max, 0.0 ns min
+   ``spi_cs_n``, ``spi_mosi``                        ``sck`` (``pclk`` in shift)      input 20.0 ns max, 0.0 ns min              input 10.0 ns max, 1.0 ns min
+   ``spi_miso``                                      ``sck`` (``pclk`` in shift)      output 20.0 ns max, 0.0 ns min             output 10.0 ns max, 0.0 ns min
+   ``spi_sck``                                       ``pclk``, shift only             clock                                      input 10.0 ns max, 1.0 ns min
+   ``test_mode``, ``scan_en``, ``rst_n``             ``pclk``                         input 4.5 ns max, 1.0 ns min               input 10.0 ns max, 1.0 ns min
+   ``mbist_done``, ``mbist_fail``                    ``pclk``                         output 5.0 ns max, 0.0 ns min, two cycles  output 10.0 ns max, 0.0 ns min
+   ================================================  ===============================  =========================================  ==============================
+
+The output pads' Liberty limits of 2.1 pF and 1.2 ns lie below the 10 pF board
+load, although their tables reach 30 pF. The SDC sets a maximum capacitance of
+10 pF and a maximum transition of 4.0 ns on every output, and the sign-off
+configuration lists the pads' outside pins, so that these board limits bind
+them.
+
+5.4 Exceptions
+--------------
+
+Every exception in the SDC carries a comment beside it. They are listed below
+with their reason and with where the assumption behind each is checked.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+   :widths: 26 12 32 30
+
+   * - Exception
+     - Modes
+     - Reason
+     - Where it is checked
+   * - Case analysis with ``test_mode`` 0, ``scan_en`` 0 and A_BIST_EN 0
+     - ``func``
+     - Defines the functional mode.
+     - Sign-off times each mode with its own case analysis.
+   * - Case analysis with ``test_mode`` 0, ``scan_en`` 0 and A_BIST_EN 1
+     - ``mbist``
+     - Defines the self-test mode, in which the macros run from their BIST
+       ports.
+     - As above.
+   * - Case analysis with ``test_mode`` 1
+     - ``shift``
+     - Puts every flop on ``pclk``. ``scan_en`` stays free, so that shift
+       and capture paths are both timed.
+     - As above.
+   * - Test clock arc A1 to X of the SPI clock mux disabled
+     - ``func``, ``mbist``
+     - The constraint check sees ``pclk`` on the SPI flops through the mux
+       in spite of the case analysis.
+     - ``test_mode`` is 0 by case analysis in both modes.
+   * - Multicycle 2 for setup (1 for hold) to ``mbist_done`` and
+       ``mbist_fail``
+     - ``func``, ``mbist``, ``flow``
+     - The outputs are levels held from the end of a self-test until the
+       next command. One cycle cannot hold the tree and 4.5 ns of output pad
+       into 10 pF.
+     - An assertion in ``mbist_ctrl`` checks that a status output never
+       changes on two consecutive cycles. It runs in every testbench
+       simulation and is not proved formally.
+   * - Maximum delay of one ``pclk`` period from ``rst_n``, with clock
+       latency ignored, and no hold check
+     - all
+     - ``rst_n`` is asynchronous to both clocks. The bound keeps the reset
+       network to one period of wire and buffering, and the reset
+       synchronizer and the stopped ``sck`` absorb any hold skew.
+     - Sign-off's crossing check, from the crossings listed in the sign-off
+       configuration, which passed in run 10. The release into the ``sck``
+       domain without a synchronizer is asserted in ``spi_sync``
+       (``spi_cs_n`` high whenever that reset is released, outside test
+       mode).
+   * - Maximum delay of 10 ns between ``pclk`` and ``sck`` in both
+       directions, with clock latency ignored, and no hold check
+     - ``func``, ``mbist``, ``flow``
+     - The request and acknowledge toggles pass two-flop synchronizers, and
+       the held words stay stable until acknowledged. The bound lets a held
+       word settle before the synchronized toggle samples it.
+     - Sign-off's crossing check, with the toggles listed as synchronized
+       and the held words as qualified crossings in the sign-off
+       configuration. The check passed in run 10.
+   * - False path from ``test_mode`` to ``out_data``
+     - ``flow``
+     - ``test_mode`` is static, so its select of the scan outputs never
+       switches while ``out_clk`` samples them.
+     - Repair mode only. Shift mode times these pads against ``pclk``.
+   * - False path from ``pclk`` to ``spi_miso``, and from ``spi_cs_n`` and
+       ``spi_mosi`` to ``pclk``
+     - ``flow``
+     - These paths run through the clock mux and occur only in test mode.
+     - Repair mode only. Shift mode times these ports against ``pclk``.
+   * - Multicycle 4 for setup (3 for hold) from ``scan_en`` and
+       ``test_mode``
+     - ``flow``
+     - ``scan_en`` changes only with the 40 ns shift clock.
+     - Repair mode only. Shift mode times these paths at 40 ns.
+
+Sign-off never reads the repair mode, so the exceptions of that mode bind no
+result. The sign-off configuration also lists ``scan_en`` and ``test_mode`` as
+controls inserted at layout, because the chains and the scan output muxes are
+added after synthesis and carry no function while both are low.
+
+The flow adds two exceptions of its own in its sessions, outside the SDC. With
+the slow and fast views loaded in one session, the latency of ``out_clk``
+mixes the corners, so the output bus shows fast data against a slow
+``out_clk`` and a hold miss that no corner has. The clock tree stage therefore
+sets a false hold path to ``out_valid`` and ``out_data`` before its hold
+repair, and the routing stage sets a false path to the same ports before its
+repair at global route and leaves the output hold delay cells of section 6.5
+untouched. The bus is judged one corner at a time by the ECO's timing sessions
+and by sign-off.
+
+6. Clock tree
+=============
+
+6.1 Plan
+--------
+
+The tree is built by the project's own scripts rather than by the tree builder
+over the whole core, whose own topology missed both clock targets in run 6
+(section 6.7). ``pclk`` runs from its west pad on a buffered trunk to a root
+in the middle of the upper bank channel, and from there on spokes of equal
+stage count to regions of at most 64 sinks, each ending in leaf buffers. Clock
+gates and clock taps form the sinks of the leaves. The cells are listed below.
+
+.. table:: Clock tree cells
+
+   =================================  =============================================================================================  ====================================================
+   Role                               Cell                                                                                           Setting
+   =================================  =============================================================================================  ====================================================
+   Trunk, root splitters, spokes      sg13g2_buf_16                                                                                  one stage every 400 um (CTS_STAGE_DISTANCE)
+   Leaf buffers                       sg13g2_buf_8                                                                                   at most 8 sinks
+   Clock gate copies                  sg13g2_slgcp_1                                                                                 at most 8 sinks and 22 fF
+   Taps for ungated flops and macros  sg13g2_buf_2                                                                                   at most 8 sinks and 22 fF, one tap a macro
+   Tap for ``out_clk``                sg13g2_buf_8                                                                                   10 um inside the core's east edge
+   Spoke balance                      sg13g2_buf_16, sg13g2_buf_4, sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd3_1  steps of the ladder, in that order
+   Output hold delay                  sg13g2_dlygate4sd3_1                                                                           one ahead of each ``out_valid`` and ``out_data`` pad
+   SPI clock mux branch               sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16                                                      tree builder, clusters of 8, 100 um
+   =================================  =============================================================================================  ====================================================
+
+6.2 Gate copies and taps
+------------------------
+
+Synthesis gives one clock gate to each register enable, however many registers
+it has and however far they are spread. Each gate is copied until every copy
+drives one compact cluster of at most eight sinks whose estimated load is at
+most 22 fF. The estimate is 3 fF for each clock pin and 0.145 fF for each um
+of the cluster's half perimeter. A cluster is halved across the longer side of
+its bounding box, or cut at a gap of more than 150 um where it spans a macro
+row, so that no cluster draws wire across a macro. Each copy shares the
+original's clock, enable and test enable and is placed at its cluster's
+centre.
+
+Sinks that sit on the ``pclk`` net itself get taps. The ungated flops are
+clustered in the same way, with one tap for each cluster. Both clock pins of
+each macro (A_CLK and A_BIST_CLK) hang on one tap placed 4 um outside the
+macro's pin edge. The ``out_clk`` pad gets a tap of its own at the east edge.
+Every sink of the root net is then a gate, a tap or the ``pclk`` input of the
+SPI clock mux. The copies load the enable and test enable nets beyond the
+fanout limit, which repair mends before the tree is built.
+
+The leaf load was 30 fF up to run 14. There, 51 flop clock pins behind gate
+copies reached 161.7 ps of slew at the typical corner once routed, against the
+limit of 150 ps, so the load was lowered to 22 fF.
+
+6.3 Trunk and spokes
+--------------------
+
+The root lies at the core's middle in x, in the first gap of more than 100 um
+between macro edges above the core centre, which is the upper bank channel.
+The trunk's first buffer stands 5 um inside the core's west edge at the root's
+height, and the trunk runs east along the channel to the root. It has one
+sg13g2_buf_16 for every 400 um, or part of it, of the distance from the pad to
+the root, spread evenly along its path. At the root, splitters of fanout eight
+feed the spokes.
+
+The leaf sinks, other than the ``out_clk`` tap, are split into regions of at
+most 64 sinks by the same halving. Each region's driver stands on the sink
+nearest the region's centre, which is always a legal spot. A trunk or spoke
+buffer whose point falls inside a macro's 22 um margin moves to the macro's
+nearer upper or lower edge, since the channels run east and west. Every spoke
+gets the stage count of the longest one, so all regions are reached through
+the same number of buffers. Inside a region, an sg13g2_buf_8 leaf buffer
+drives each cluster of at most eight sinks.
+
+The record of runs 6 to 8 gives a trunk of four stages to the root and 44
+regions with seven stages each. The trunk's routing layer is not constrained.
+It routes on Metal2 to Metal5 like every clock net.
+
+6.4 Spoke balance
+-----------------
+
+Regions beside the root are reached over short hops and arrive ahead of those
+beyond the bank rows with the same stage count. Once clocks propagate, the
+stage steps each early spoke down a ladder of weaker buffers and delay cells,
+one inner stage a region and pass, until its latest sink comes within 0.05 ns
+(CTS_BALANCE_MARGIN) of the latest sink of the whole tree. A step that
+overshoots is taken back and closes its region. Parasitics are estimated again
+after every pass, since a swap left unestimated reads early. The balance runs
+for at most 24 passes.
+
+6.5 Forwarded clock
+-------------------
+
+``out_clk`` must reach its pad ahead of the output registers' clocks, or
+``out_data`` misses hold at the board. The ``out_clk`` tap gets a spoke of its
+own from the last root splitter, with the stage count of its own length and no
+balance. Its tap then moves up that spoke one stage at a time until the pad's
+input arrives 0.9 ns (CTS_OUT_CLK_LEAD) before the earliest output register's
+clock, or the first stage is reached. The fast corner needs more of this
+margin than the slow corner, because there the data pads fall faster than the
+clock pad rises.
+
+At the fast corner the ``out_clk`` pad rises slower than the data pads fall,
+by more than the spoke can gain. After hold repair, the stage therefore places
+one sg13g2_dlygate4sd3_1 ahead of each of the 27 output pads (``out_valid``
+and ``out_data``), 12 um inside the core's east edge at the pad's height. The
+delay is taken from the bus's setup margin at the slow corner.
+
+6.6 SPI clock mux branch
+------------------------
+
+The tree builder makes only the branch behind the SPI clock mux
+(``u_core.u_clock_mux.u_cell``), which carries ``sck`` in operation and
+``pclk`` in test mode. It uses clusters of eight, a cluster diameter of 100
+um, a buffer every 100 um and sg13g2_buf_16 at its root, and repairs its clock
+nets. The mux's ``pclk`` input is a sink of a ``pclk`` leaf like any gate or
+tap. The branch is not balanced to the ``pclk`` tree. In run 14 it arrived
+about 1 ns after the rest of the tree in shift mode, which left the
+``scan_en`` paths into three ``u_spi_sync.held_data`` registers 0.166 ns short
+of hold.
+
+6.7 Results
+-----------
+
+The project's clock tree check measures insertion delay and skew at the slow
+corner from the ``pclk`` pad to every flop and macro clock pin. Its results
+are listed below.
+
+.. table:: Clock tree results
+
+   ===============  ================================================  ==========================  =========  ========
+   Run              Tree                                              Parasitics                  Insertion  Skew
+   ===============  ================================================  ==========================  =========  ========
+   6                stock tree builder                                placement                   4.052 ns   2.051 ns
+   8                planned trunk, first tree                         placement                   3.024 ns   0.767 ns
+   12               balanced spokes, ``out_clk`` ahead, 30 fF leaves  estimated, routed database  3.007 ns   0.402 ns
+   trial of run 14  as run 12, 22 fF leaves                           placement                   3.096 ns   0.474 ns
+   Limit                                                                                          3.5 ns     0.6 ns
+   ===============  ================================================  ==========================  =========  ========
+
+Run 12 added 1,345 gate copies, 21 taps and 295 leaf buffers, and the trial
+with 22 fF leaves 1,831, 27 and 337. The trial tree was not routed, so its
+clock-pin slew has not been judged by sign-off.
+
+7. Placement, routing and repair
+================================
+
+7.1 Placement
+-------------
+
+The dump and list buses pull ``out_stream`` west towards the banks, and its
+output registers went with it, far from their pads. An inclusive fence 60 um
+wide along the core's east edge, between the lowest and highest output pads,
+therefore holds every register that feeds an ``out_`` pad, with the pad's scan
+output mux.
+
+Global placement runs timing-driven and routability-driven at a target density
+of 0.55, with one site of padding on each side of every cell. The scan chains
+are stitched on the globally placed design (section 4.2). One tie cell would
+drive the A_BIST_BM pins of all nine macros, and repair does not buffer tie
+nets, so each load gets a tie cell of its own within 5 um. The design is then
+repaired for slew, capacitance and fanout with placement parasitics and
+legally placed. After the database is saved, a global route estimate gives the
+overflow figure, and a picture of the placement is drawn.
+
+7.2 Layers
+----------
+
+Signals and clocks route on Metal2 to Metal5. Metal1 carries the cells' pins
+and rails, and TopMetal1 and TopMetal2 carry the grid. Global route reduces
+each layer's capacity as listed below. Metal2 carries the cells' pin access
+and is the slowest layer for the detailed router, so most of its tracks are
+left free. The placement stage sets the same values for its routability
+estimate, and the ECO for its incremental route.
+
+.. table:: Layer adjustments
+
+   ======  ==========
+   Layer   Adjustment
+   ======  ==========
+   Metal2  0.65
+   Metal3  0.50
+   Metal4  0.15
+   Metal5  0.15
+   ======  ==========
+
+7.3 Repair at the tree
+----------------------
+
+The clock tree stage repairs in the repair mode with the slow and fast views
+loaded. After the tree and the spoke balance it repairs setup with a margin of
+0.0 ns (SETUP_SLACK_MARGIN) over all negative endpoints, and hold with a
+margin of 0.05 ns (HOLD_SLACK_MARGIN), with the output bus left out of hold as
+section 5.4 describes. The pad cells, both clock gate cells, sg13g2_sighold
+and sg13g2_dfrbp_2 are barred from repair here and at global route.
+
+7.4 Repair at global route
+--------------------------
+
+Global route runs up to 30 congestion iterations and stops on any overflow, so
+the detailed router only starts from clean guides. Timing is then reported for
+each corner with parasitics estimated from the guides.
+
+Repair follows on the guides, with the output bus left out. The guides run
+shorter than the routed wire, so slew and capacitance are repaired to 80% of
+their limits (margins of 20%). Setup is then repaired over all negative
+endpoints with the margin SETUP_SLACK_MARGIN, which the flow settings give as
+0.0 ns. The script's own default of 0.1 ns applies only when the stage runs
+outside make. After each repair the changed nets are routed again by an
+incremental global route around a detailed placement.
+
+In run 13 slew and capacitance were repaired only in the ECO, on the extracted
+routed database, where a net that repair changes loses its wire load. Sign-off
+then found its new repeaters driving up to 461 fF (run 14), so that repair now
+runs here on the guides.
+
+7.5 Antennas
+------------
+
+The detailed wiring runs longer than the guides, and a ratio margin of 10% at
+global route left 47 nets over the limit after detailed route in run 9.
+Antennas are therefore repaired at global route, where a diode costs no
+rerouting, with sg13g2_antennanp diodes in five iterations and a ratio margin
+of 30%. After detailed route, up to three rounds follow while any net breaks
+the rule. Each round removes the fill cells, adds diodes with a ratio margin
+of 10%, fills again and routes again.
+
+7.6 Fill cells and detailed route
+---------------------------------
+
+Fill cells are placed before detailed route, with sg13g2_fill_2 and
+sg13g2_fill_1 only. The kit's decap cells break M1.b beside some cells and are
+not used. Detailed route writes its violation report every five iterations.
+The stage saves its database and then stops on any router violation or antenna
+net.
+
+7.7 Via resistances
+-------------------
+
+The platform's RC script gives Via1 to Via4 2 ohms a cut and writes that into
+the database, where the technology LEF gives 20 ohms. In run 14 the ECO's own
+extraction, with 2 ohms, read a via-heavy path 0.74 ns faster than sign-off
+did. Every stage that reads the constraints, and the ECO's extraction session,
+therefore sets each cut layer back to the technology LEF's resistance after
+the RC script. That is 20 ohms a cut on Via1 to Via4, 4 ohms on TopVia1 and
+2.2 ohms on TopVia2.
+
+7.8 Results
+-----------
+
+The routed results are listed below.
+
+.. table:: Routing results
+
+   ===  ============================  ========  =================  =================================
+   Run  Database                      Overflow  Router violations  Antenna nets
+   ===  ============================  ========  =================  =================================
+   9    stand-in tree, first routing  0         0                  47 after route, 2 after one round
+   10   first tree, routed in 41 min  0         0                  0 after two rounds
+   12   balanced tree                 0         0                  0
+   ===  ============================  ========  =================  =================================
+
+Run 10 failed sign-off's electrical check with 223 pins over slew and 259 over
+capacitance at the slow corner, because the route stage then repaired nothing
+after global route. The repair at global route of section 7.4 has not yet been
+through a sign-off run.
+
+8. ECO stage
+============
+
+8.1 Sessions
+------------
+
+The ECO mends on the routed database what routing leaves. It runs one round in
+each of two sessions, because in run 13 a second round in the same session
+stalled for over half an hour removing fill cells. The first session reads
+``5_route.odb`` and writes ``5_1_eco_1.odb``. The second reads that and writes
+``5_1_eco.odb``, and only the second fails the stage on a timing miss. Each
+session repairs in the repair mode at the slow corner.
+
+8.2 Timing sessions
+-------------------
+
+With several corners loaded, the latency of a forwarded clock mixes them, and
+``out_clk`` is one. Each corner and mode is therefore timed in a child session
+that loads its own views alone. The slow and fast corners in ``func``,
+``mbist`` and ``shift`` make six sessions, and as many run at a time as the
+flow has cores. Parasitics come from an extraction session of their own, which
+reads the database, sets the via resistances of section 7.7 and extracts with
+the platform's rules into a SPEF. Extraction drops the router's patches from
+the database in memory, so that session saves nothing else. The typical corner
+is not timed here.
+
+8.3 Setup repair
+----------------
+
+Setup is repaired when any corner and mode misses. The session reads the
+extracted SPEF, holds the clock nets and the nets at the pads with
+``set_dont_touch``, and bars registers, latches and clock gates as masters,
+since a held cell refuses a buffer on its data pins (RSZ-3006) and a new
+master would move a clock pin. It lowers the maximum slew to 1.5 ns for the
+session, so that every weak driver of a long net is sized up or buffered from
+its extracted load, and then repairs setup with a margin of 0.30 ns and
+without buffer removal. A net that repair changes is estimated without wire,
+and the margin covers those nets.
+
+8.4 Hold delay chains
+---------------------
+
+Every hold endpoint with less than 0.06 ns of slack gets a chain of delay
+cells. The chain is chosen for 0.05 ns more hold than that, so its delay must
+reach 0.11 ns less the slack, at every corner where the endpoint is short,
+because chains have delayed less than the table shows. The chain goes on the
+register's own pin, or on the first load after the launching register where
+the endpoint is an output port, and it is placed at the register. The lightest
+chain is taken whose slow-corner delay at its heaviest load leaves at least
+0.20 ns of the setup slack through the pin, read in every corner and mode. The
+delays are the kit's Liberty values at 0.1 ns of input slew, at the lightest
+and heaviest load.
+
+.. table:: Delay cells
+
+   ====================  ====================  ====================
+   Cell                  Slow corner           Fast corner
+   ====================  ====================  ====================
+   sg13g2_dlygate4sd1_1  0.222 ns to 0.394 ns  0.103 ns to 0.174 ns
+   sg13g2_dlygate4sd2_1  0.301 ns to 0.476 ns  0.144 ns to 0.215 ns
+   sg13g2_dlygate4sd3_1  0.584 ns to 0.780 ns  0.273 ns to 0.352 ns
+   ====================  ====================  ====================
+
+The nine chains, from the lightest, are sd1, sd2, sd3, sd3 with sd1, sd3 with
+sd2, two sd3, two sd3 with sd2, three sd3 and four sd3, where sd1 stands for
+sg13g2_dlygate4sd1_1 and so on. A pin on a clock net, or one for which no
+chain fits, is reported and left.
+
+8.5 Legal placement and incremental route
+-----------------------------------------
+
+Before the edits the fill cells are removed and an incremental global route is
+opened. The new and resized cells are legalised with every other instance
+locked, and the others are set back to placed afterwards. Every net whose
+pins, masters or places differ from the layout before the edits loses its
+wiring and is routed again by the incremental global route and the detailed
+router, after the fill cells are placed again. Where the router finds a pin
+without an access point (DRT-1231) on a net that the ECO did not touch, that
+net's wiring is destroyed as well and the route runs again, up to three times.
+Up to three antenna rounds follow as in section 7.5, and the result is timed
+again in every corner and mode.
+
+8.6 Stage checks and results
+----------------------------
+
+Each session fails on a router violation or an antenna net. The second session
+also fails on any hold or setup miss in any mode at either corner. The stage's
+report gives the timing before and after, the cells added and resized, every
+delay cell with its pin, and every pin left unrepaired. The ECO runs so far
+are listed below, with the worst figures over all modes and both corners.
+
+.. table:: ECO results
+
+   ===  ===========================================  ======================  =========  =========
+   Run  ECO                                          Judged by               Setup WNS  Hold WNS
+   ===  ===========================================  ======================  =========  =========
+   11   hold only, 134 delay cells                   the stage's own timing  -1.633 ns  +0.001 ns
+   13   setup repair and 191 delay cells, one round  the stage's own timing  +0.900 ns  -0.167 ns
+   14   database of run 13                           sign-off                +0.159 ns  -0.166 ns
+   ===  ===========================================  ======================  =========  =========
+
+In run 13 the setup repair added 119 buffers and resized 320 cells, and the
+router rebuilt 1,191 nets. In run 14, sign-off found three groups of hold
+misses on that database: ``pix_b[7]`` at -0.005 ns in ``func`` at the slow
+corner, eight A_BM pins of bank 5 at -0.037 ns at the fast corner, and the
+``scan_en`` paths of section 6.6 at -0.166 ns in ``shift``. It also found 30
+pins over slew and 19 over capacitance at the slow corner, among them
+repeaters from the ECO's repair that drove 461 fF and 407 fF against 300 fF.
+The two sessions and the 0.06 ns hold margin were introduced after run 14 and
+have not been run yet.
+
+9. Finishing
+============
+
+The finishing stage saves ``6_final.odb`` and writes ``6_final.def`` and the
+netlist ``6_final.v``. The netlist leaves out fill, diodes, pad fillers,
+corners and bond pads, and any other cell that has neither a timing view nor a
+signal pin, as the stock flow does.
+
+The GDS is merged by KLayout from the DEF and the kit's standard-cell, I/O,
+bond-pad and SRAM GDS. KLayout reads the LEF paths of a layer technology file
+relative to the DEF's folder, and a GDS streamed with a missing LEF loses its
+vias with only a warning. The stage therefore writes a run-time copy of the
+kit's technology file that names every LEF and the layer map by absolute path.
+The SRAM layouts hold bit-cell frames that are empty by design, and those are
+allowed. The stage stops on any error line in the merge log.
+
+The seal ring and fill follow on the merged GDS, in three steps.
+
+* The kit's seal-ring script draws the ring with its outer boundary on the die
+  edge, so that every shape lies inside it.
+* The kit's fill script fills the metal layers with its Activ and GatPoly step
+  turned off, because that step flattens every device of the SRAMs and does
+  not finish on a die of this size.
+* The project's own Activ and GatPoly fill places 5 um tiles on one grid from
+  the die origin, window by window over 250 um squares. A tile holds a 3.4 um
+  Activ square and a GatPoly bar of 4.2 um by 2.0 um, each at least 0.4 um
+  inside the tile edge, so that tiles abut without breaking AFil.b or GFil.c.
+  The bar is taller than the kit's 1.4 um, because the cells alone leave
+  GatPoly close to its 15% minimum (GFil.g). Fill keeps 1.1 um from the
+  outline of every cell that holds devices and 2 um inside the seal ring.
+
+The result is ``6_final.gds``. A picture of it at 640 by 640 pixels, with
+Metal2 to TopMetal2 and the seal ring shown and fill hidden, is written to
+``build/keta_sfp/reports/6_final.png``.
+
+The global densities of the first routed layout (run 9) are listed below. They
+were measured with KLayout area queries, since the kit's density deck takes
+about ten minutes for the window checks of each metal.
+
+.. table:: Densities
+
+   =========  ==============  =============  ============
+   Layer      Global density  Share of fill  Limits
+   =========  ==============  =============  ============
+   Activ      38.5%           11.8%          35% to 55%
+   GatPoly    19.1%                          at least 15%
+   Metal1     39.7%           14.4%          35% to 60%
+   Metal2     38.6%           22.1%          35% to 60%
+   Metal3     44.8%           13.6%          35% to 60%
+   Metal4     46.7%           14.9%          35% to 60%
+   Metal5     44.7%           20.1%          35% to 60%
+   TopMetal1  49.4%           21.7%          25% to 70%
+   TopMetal2  42.9%           22.4%          25% to 70%
+   =========  ==============  =============  ============
+
+On run 10, sign-off's LVS, routing and antenna checks passed. Its DRC had not
+finished when run 10 was recorded.
+
+10. Hand-off views
+==================
+
+The views and files that the flow produces for chip integration are listed
+below. Paths are in the build folder. ``make handoff`` runs
+``flow/scripts/7_handoff.tcl`` on the final database and collects its views
+in ``handoff/``.
+
+.. table:: Hand-off views
+
+   ======================  ================================================  ==============================  =========================================
+   View                    File                                              Written by                      State
+   ======================  ================================================  ==============================  =========================================
+   Layout                  ``6_final.gds``, ``handoff/keta_sfp.gds``         finishing stage                 written, with seal ring and fill
+   Database                ``6_final.odb``, ``handoff/keta_sfp.def``         finishing and hand-off stages   written
+   Netlist                 ``handoff/keta_sfp.v``                            hand-off stage                  written, without physical-only cells
+   Netlist with supplies   ``handoff/keta_sfp_power.v``                      hand-off stage                  written, with supply pins for LVS
+   Parasitics (SPEF)       ``handoff/keta_sfp.spef``                         hand-off stage                  one corner, from the kit's rules
+   Constraints             ``handoff/keta_sfp.sdc``                          copied from the repository      one file, mode chosen by ``SIGNOFF_MODE``
+   Synthesized netlist     ``1_synth.v``                                     synthesis                       written
+   Scan chains             ``reports/scan_chains.rpt``                       placement stage                 written
+   Layout pictures         ``reports/3_place.png``, ``reports/6_final.png``  placement and finishing stages  written
+   ======================  ================================================  ==============================  =========================================
+
+The kit's extraction rules describe one corner, so the hand-off SPEF is
+extracted once, with the cut resistances of the technology LEF. Sign-off
+extracts its own parasitics for each corner. Keta-SFP is a whole die, so no
+abstract or Liberty view of it is written. The ports are specified in the
+interface datasheet, section 2, and the timing at the board in the
+integration notes, sections 5 and 6. The pad order and the port budgets are
+in sections 2.2 and 5.3 above.
+
+``make signoff`` rebuilds to the GDS and runs sign-off on it, the power check
+on the idle, partial-load and MBIST runs, and the project's own checks of
+power ratios, clock tree, clock gating share, TM2.bR spacing, reset states,
+scan shift and floorplan.
+
+11. Open points
+===============
+
+The design is not signed off. The points below are open at hand-off.
+
+* The committed flow has not been run from start to end. The repair at global
+  route, the 22 fF leaf load, the two ECO sessions with their 0.06 ns hold
+  margin and the via resistances from the technology LEF came after run 14,
+  and no run of the run table includes them. None of their figures is known.
+* Sign-off's electrical check stands in its pending list. Run 10 had 223 pins
+  over slew and 259 over capacitance at the slow corner, and run 14 after the
+  ECO 30 over slew and 19 over capacitance, among them BIST address pins of
+  bank 1 over the SRAM's slew limit.
+* Sign-off's hold check missed in run 14 in three groups (section 8.6). The
+  ``scan_en`` misses come from the SPI clock mux branch, which is not balanced
+  to the ``pclk`` tree.
+* Clock-pin slew at the typical corner failed in run 10 (169.8 ps on 46 pins)
+  and in run 14 (161.7 ps on 51 pins), both with 30 fF leaves. The 22 fF
+  leaves have not been routed or judged by sign-off.
+* Insertion delay and skew were last measured on run 12 with estimated rather
+  than extracted wire, and the trial with 22 fF leaves read 0.474 ns of skew
+  with placement parasitics.
+* DRC of a final layout has not finished in any run, and the kit's full DRC
+  and density decks have not been run on a whole routed GDS. The densities of
+  section 9 come from area queries on run 9.
+* The idle and partial-load power ratios have not been measured, and every
+  power figure rests on the kit's SRAM Liberty and is an estimate.
+* Under make, setup at global route is repaired with a margin of 0.0 ns, not
+  the 0.1 ns that the script's default and the record of run 14 give.
+* The clock trunk is not held to Metal5 as the specification's clock plan
+  describes (section 10 of the Keta-SFP specification). It routes on Metal2 to
+  Metal5.
+* The ECO's timing sessions do not time the typical corner, and the stage's
+  own figures differed from sign-off's by up to 0.74 ns before the via
+  resistances were set back.
+
+The functional limits of the design, such as shared groups that reach beyond
+the 3x3 window, are listed in the README, section 6, and do not depend on the
+layout.
