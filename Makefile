@@ -233,6 +233,7 @@ checks:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL).gds || status=1; \
 	python3 tests/reset_x/run.py || status=1; \
 	python3 tests/reset_x/run.py $(FINAL).v || status=1; \
+	python3 tests/sram_enable/run.py || status=1; \
 	python3 tests/scan_shift/run.py $(FINAL).v --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
