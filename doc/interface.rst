@@ -455,6 +455,6 @@ below.
    two updates of one word in flight          both counted (same-word forwarding)
    dump or histogram read against a clear     order free: the count before or after the clear of its word
    DUMP and CLEAR while the other runs        both run; the dump reads each word before or after its clear
-   SOFT_RESET with DUMP or CLEAR written      the command is refused and sets ERRORS.REFUSED
+   SOFT_RESET with DUMP or CLEAR written      the command is refused and sets ERRORS.REFUSED, or is ignored if it runs
    SPI access during MBIST                    calibration access waits until the test ends; histogram counts read are not specified
    =========================================  =========================================================================

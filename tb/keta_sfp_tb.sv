@@ -379,6 +379,8 @@ module keta_sfp_tb;
             if (flags[0])
                 while ($urandom_range(0, 3) == 0)
                     idle_cycle();
+            if (flags[5] && n % 16 == 1)
+                idle_cycle();
             for (int k = 0; k < 2; k++) begin
                 int p;
                 p = 2 * n + k;
@@ -912,14 +914,34 @@ module keta_sfp_tb;
         join
         send_frames(0, -1);
 
-        // Capture in test mode, where pclk clocks the SPI shifter and only
-        // rst_n resets it. The write is shifted in from the first pclk edge
-        // after the reset, with spi_cs_n already low.
+        // Capture in test mode
+        test_mode_write(REG_BIN_CONFIG, TEST_MODE_VALUE);
+        reg_expect(REG_BIN_CONFIG, TEST_MODE_VALUE, "BIN_CONFIG written in test mode");
+
+        // SOFT_RESET and CLEAR together. In test mode the datapath skips
+        // the soft reset, so a clear let through here would sweep in full
+        // rather than being cut off in its first cycle.
+        test_mode_write(REG_CONTROL, (32'd1 << CONTROL_SOFT_RESET) | (32'd1 << CONTROL_CLEAR));
+        expect_error = -1;
+        reg_expect(REG_STATUS, 32'd0, "STATUS after SOFT_RESET and CLEAR together");
+        expect_error = 1;
+        reg_expect(REG_CONTROL, 32'd0, "CONTROL after SOFT_RESET and CLEAR together");
+        reg_expect(REG_ERRORS, 32'd2, "ERRORS after SOFT_RESET and CLEAR together");
+        reg_write(REG_ERRORS, 32'd2);
+        expect_error = -1;
+        reg_expect(REG_ERRORS, 32'd0, "ERRORS after W1C");
+        expect_error = 0;
+    endtask
+
+    // Register write in test mode, where pclk clocks the SPI shifter and
+    // only rst_n resets it. The write is shifted in from the first pclk
+    // edge after the reset, with spi_cs_n already low.
+    task automatic test_mode_write(input logic [7:0] number, input logic [31:0] value);
         spi_out = '0;
-        for (int i = 0; i < 16; i++)
-            spi_out[8 + i] = (i >= 8) && REG_BIN_CONFIG[15 - i];
+        for (int i = 0; i < 8; i++)
+            spi_out[16 + i] = number[7 - i];
         for (int i = 0; i < 32; i++)
-            spi_out[24 + i] = TEST_MODE_VALUE[31 - i];
+            spi_out[24 + i] = value[31 - i];
         @(negedge pclk);
         test_mode = 1'b1;
         spi_cs_n  = 1'b0;
@@ -936,7 +958,6 @@ module keta_sfp_tb;
         spi_cs_n  = 1'b1;
         test_mode = 1'b0;
         #200;
-        reg_expect(REG_BIN_CONFIG, TEST_MODE_VALUE, "BIN_CONFIG written in test mode");
     endtask
 
     // ------------------------------------------------------------------

@@ -22,13 +22,15 @@ MASK32 = 0xFFFFFFFF
 # the pixel table win, pattern pixels (alternate pixels of alternate
 # rows) take the next xorshift32 value, every other pixel is 0. An entry
 # is sent as many times as its repeat count, and with the jitter flag its
-# gap is drawn at random up to the gap field on each repeat.
+# gap is drawn at random up to the gap field on each repeat. The pause
+# flag puts one idle cycle ahead of the second pair of every row.
 
 FLAG_IDLE     = 1 << 0
 FLAG_JITTER   = 1 << 1
 FLAG_PATTERN  = 1 << 2
 FLAG_COLUMN   = 1 << 3
 FLAG_ROW      = 1 << 4
+FLAG_PAUSE    = 1 << 5
 
 
 def xorshift32(state):
@@ -40,10 +42,11 @@ def xorshift32(state):
 
 class Frame:
     def __init__(self, pairs=model.PAIRS, gap=0, idle=False, pattern=None, sparse=None, role="exact",
-                 repeats=1, jitter=False):
+                 repeats=1, jitter=False, pause=False):
         self.pairs = pairs
         self.gap = gap
         self.idle = idle
+        self.pause = pause
         self.repeats = repeats
         self.jitter = jitter
         self.pattern = pattern
@@ -66,6 +69,7 @@ class Frame:
 
     def word(self):
         flags = (FLAG_IDLE if self.idle else 0) | (FLAG_JITTER if self.jitter else 0)
+        flags |= FLAG_PAUSE if self.pause else 0
         seed = low = mask = 0
         if self.pattern:
             column, row, seed, low, mask = self.pattern
@@ -307,6 +311,32 @@ def place(sparse, x, y, raw):
     sparse[model.pixel_index(x, y)] = raw
 
 
+def queue_frames(rng, count, base, shift):
+    # Bank 4 takes the last pair of rows 3, 11, 19 and 27 and the first
+    # pair of the next row. Events leave the window 17 pairs late, so the
+    # pause puts the second event two cycles behind the first, and it waits
+    # in its queue for that write while the bank 5 event beside it, with a
+    # bin of another word and lane, is binned. The extra bank 4 hit keeps
+    # the waiting events three entries apart, so sixteen reach every entry.
+    frames = []
+    for _ in range(count):
+        sparse = {}
+        for row in (3, 11, 19, 27):
+            waiting_bin = rng.randrange(32)
+            beside_bin = waiting_bin ^ rng.choice((0b00101, 0b01010, 0b10111, 0b11110))
+            place(sparse, 30, row, energy_in_bin(rng, rng.randrange(32), base, shift))
+            place(sparse, 0, row + 1, energy_in_bin(rng, waiting_bin, base, shift))
+            place(sparse, 2, row + 1, energy_in_bin(rng, beside_bin, base, shift))
+            place(sparse, 6, row + 4, energy_in_bin(rng, rng.randrange(32), base, shift))
+            banks = [model.bank_of(model.pixel_index(x, y)) for x, y in ((30, row), (0, row + 1), (2, row + 1))]
+            assert banks == [4, 4, 5] and model.bank_of(model.pixel_index(6, row + 4)) == 4
+        frame = Frame(sparse=sparse, gap=2, pause=True)
+        events = model.find_events(frame.raws())
+        assert len(events) == len(sparse) and not any(event.shared for event in events)
+        frames.append(frame)
+    return frames
+
+
 def case_shapes():
     # Unit calibration, so each raw value is its energy
     corners = {}
@@ -374,6 +404,7 @@ def case_shapes():
         Frame(sparse=long_frame, pairs=513, gap=3),
         Frame(sparse=after_long, gap=0),
     ]
+    frames += queue_frames(random.Random(505), 4, 4, 2)
     table = unit_calibration(used_pixels(frames))
     for (x, y), (entry, _) in special.items():
         table[model.pixel_index(x, y)] = entry
