@@ -61,7 +61,7 @@ $(STAMP_DIR)/cts.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/place.md5 $(LOAD_FILES) $(wildcard flow/scripts/4_*.tcl flow/scripts/cts_*.tcl))
 
 $(STAMP_DIR)/route.md5: FORCE
-	$(call stamp,$(STAMP_DIR)/cts.md5 $(LOAD_FILES) $(wildcard flow/scripts/5_*.tcl))
+	$(call stamp,$(STAMP_DIR)/cts.md5 $(LOAD_FILES) flow/scripts/5_route.tcl)
 
 $(STAMP_DIR)/eco.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) flow/scripts/5_1_eco.tcl)

@@ -348,6 +348,7 @@ set fill_masters {sg13g2_fill_2 sg13g2_fill_1}
 set drc_report   $::reports_dir/${output_name}_drc.rpt
 
 proc route_detail {drc_report} {
+    global work_dir
     file delete $drc_report
     detailed_route \
         -output_drc           $drc_report \
