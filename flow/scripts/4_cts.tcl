@@ -175,6 +175,7 @@ if {$hold_delay_master ne ""} {
     }
     puts "output bus: $count hold delay cells"
 }
+global_connect
 
 detailed_placement
 check_placement -verbose

@@ -145,6 +145,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_usage "setup repair" $step_start
 
+# A held cell is skipped by global_connect as well, which left the delay
+# cells' supply pins unconnected in run 15.
+unset_dont_touch [get_cells out_hold_delay_*]
+
 utl::teeFileAppendBegin $report_file
 puts "timing after repair at global route, output bus left out"
 report_worst_slack -max -digits 3

@@ -114,12 +114,17 @@ puts [format "clock root at %.0f %.0f um" [expr {$root_x / double($dbu)}] [expr 
 # Regions
 # ----------------------------------------------------------------------
 
-proc region_fits {points} {
-    return [expr {[llength $points] <= $::region_sinks}]
-}
-
 proc leaf_fits {points} {
     return [expr {[llength $points] <= $::fanout}]
+}
+
+# A region is also split where its leaves would exceed the fanout limit.
+# Uneven halving at macro rows gave one region of run 15 ten leaves.
+proc region_fits {points} {
+    if {[llength $points] > $::region_sinks} {
+        return 0
+    }
+    return [expr {[llength [split_points $points leaf_fits]] <= $::fanout}]
 }
 
 proc nearest_point {points} {
@@ -134,13 +139,24 @@ proc nearest_point {points} {
     return [lrange $nearest 0 1]
 }
 
-# The out_clk tap gets a spoke of its own, kept out of the regions
+# The out_clk tap and the SPI clock mux get spokes of their own, kept
+# out of the regions
 set out_clk_tap [$block findInst out_clk_tap]
+set clock_mux   [$block findInst u_core.u_clock_mux.u_cell]
 set leaf_points {}
+set mux_pin     NULL
 foreach iterm [$root_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $out_clk_tap} {
-        lappend leaf_points [sink_point $iterm]
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $out_clk_tap} {
+        continue
     }
+    if {[$iterm getInst] eq $clock_mux} {
+        set mux_pin $iterm
+        continue
+    }
+    lappend leaf_points [sink_point $iterm]
+}
+if {$mux_pin eq "NULL"} {
+    error "the SPI clock mux takes no pclk from the root net"
 }
 set regions [split_points $leaf_points region_fits]
 
@@ -174,8 +190,9 @@ set entry [list [expr {[$core xMin] + 5 * $dbu}] $root_y]
 set trunk_net [trunk_buffer clock_trunk_0 $root_net {*}$entry]
 set trunk_net [buffer_chain clock_trunk $trunk_net $entry [list $root_x $root_y] $trunk_stages]
 
-# Splitters at the root keep each buffer within the fanout limit
-set splitter_count [expr {int(ceil([llength $drivers] / double($fanout)))}]
+# Splitters at the root keep each buffer within the fanout limit, with
+# two places on the last for the out_clk and SPI clock mux spokes
+set splitter_count [expr {int(ceil(([llength $drivers] + 2) / double($fanout)))}]
 set splitters {}
 for {set k 0} {$k < $splitter_count} {incr k} {
     lappend splitters [trunk_buffer clock_root_$k $trunk_net $root_x $root_y]
@@ -212,7 +229,20 @@ set out_clk_net [buffer_chain clock_out_clk [lindex $splitters end] [list $root_
 $out_clk_pin disconnect
 $out_clk_pin connect $out_clk_net
 
+# In shift mode the SPI flops take pclk through the clock mux and the
+# builder's branch behind it, about 1 ns more than a region's leaves. In
+# run 15 that put them 1.52 ns from the mean of all registers, over the
+# port skew limit of 1.2 ns. The mux therefore takes pclk from a spoke of
+# its own length, without the region and leaf stages.
+lassign [sink_point $mux_pin] x y
+set mux_length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+set mux_stages [expr {max(1, int(ceil($mux_length / $stage_um)))}]
+set mux_net [buffer_chain clock_spi_mux [lindex $splitters end] [list $root_x $root_y] [list $x $y] $mux_stages]
+$mux_pin disconnect
+$mux_pin connect $mux_net
+
 puts "clock trunk: $trunk_stages stages to the root, [llength $drivers] regions at $stages stages, $leaf_count leaf buffers"
+puts "SPI clock mux: $mux_stages stages from the root"
 
 # ----------------------------------------------------------------------
 # Spoke balancing
