@@ -634,12 +634,14 @@ are listed below.
    8                planned trunk, first tree                         placement                   3.024 ns   0.767 ns
    12               balanced spokes, ``out_clk`` ahead, 30 fF leaves  estimated, routed database  3.007 ns   0.402 ns
    trial of run 14  as run 12, 22 fF leaves                           placement                   3.096 ns   0.474 ns
+   15               as the trial, full pass                           estimated, routed database  2.846 ns   0.316 ns
    Limit                                                                                          3.5 ns     0.6 ns
    ===============  ================================================  ==========================  =========  ========
 
 Run 12 added 1,345 gate copies, 21 taps and 295 leaf buffers, and the trial
-with 22 fF leaves 1,831, 27 and 337. The trial tree was not routed, so its
-clock-pin slew has not been judged by sign-off.
+with 22 fF leaves 1,831, 27 and 337. Run 15 added 1,798 gate copies, 27
+taps and 324 leaf buffers, and sign-off found every clock pin within the
+slew limit of 150 ps at the typical corner.
 
 7. Placement, routing and repair
 ================================
@@ -975,36 +977,30 @@ scan shift and floorplan.
 
 The design is not signed off. The points below are open at hand-off.
 
-* The committed flow has not been run from start to end. The repair at global
-  route, the 22 fF leaf load, the two ECO sessions with their 0.06 ns hold
-  margin and the via resistances from the technology LEF came after run 14,
-  and no run of the run table includes them. None of their figures is known.
-* Sign-off's electrical check stands in its pending list. Run 10 had 223 pins
-  over slew and 259 over capacitance at the slow corner, and run 14 after the
-  ECO 30 over slew and 19 over capacitance, among them BIST address pins of
-  bank 1 over the SRAM's slew limit.
-* Sign-off's hold check missed in run 14 in three groups (section 8.6). The
-  ``scan_en`` misses come from the SPI clock mux branch, which is not balanced
-  to the ``pclk`` tree.
-* Clock-pin slew at the typical corner failed in run 10 (169.8 ps on 46 pins)
-  and in run 14 (161.7 ps on 51 pins), both with 30 fF leaves. The 22 fF
-  leaves have not been routed or judged by sign-off.
-* Insertion delay and skew were last measured on run 12 with estimated rather
-  than extracted wire, and the trial with 22 fF leaves read 0.474 ns of skew
-  with placement parasitics.
-* DRC of a final layout has not finished in any run, and the kit's full DRC
-  and density decks have not been run on a whole routed GDS. The densities of
-  section 9 come from area queries on run 9.
-* The idle and partial-load power ratios have not been measured, and every
-  power figure rests on the kit's SRAM Liberty and is an estimate.
-* Under make, setup at global route is repaired with a margin of 0.0 ns, not
-  the 0.1 ns that the script's default and the record of run 14 give.
+* Run 15 is the only full pass of the committed flow. It missed hold by
+  0.0065 ns on two ``scan_en`` endpoints of the SPI flops in shift mode at
+  the slow corner, the shift-mode port skew of the same flops (1.52 ns
+  against 1.2 ns), the supply connection of the output hold delay cells and
+  the fanout limit on two region drivers. The fixes of section 6 and
+  section 7 for these came after it and have been checked only on a trial
+  tree (run 17) and a patched copy of its database (run 16).
+* Sign-off's electrical check stands in its pending list. Run 15 had 2 SRAM
+  input pins over slew and 6 pins over capacitance besides the fanout
+  misses above.
+* Idle and partial-load power miss their limits, at 38.2% and 78.8% of
+  full-load core power in run 15. The clock tree draws about 9.8 mW at every
+  load, because nothing gates it above the clock gate copies. Its spokes do
+  not share buffers, so each of the 43 regions has a chain of five
+  sg13g2_buf_16 stages of its own.
+* The ECO's own extraction still reads shift-mode hold into the SPI flops
+  about 0.05 ns better than sign-off.
+* The ECO's timing sessions do not time the typical corner.
+* Under make, setup at global route is repaired with a margin of 0.0 ns.
+  Run 15's routed setup was 0.63 ns worse than the estimate there, and the
+  ECO's setup repair made up the difference.
 * The clock trunk is not held to Metal5 as the specification's clock plan
   describes (section 10 of the Keta-SFP specification). It routes on Metal2 to
   Metal5.
-* The ECO's timing sessions do not time the typical corner, and the stage's
-  own figures differed from sign-off's by up to 0.74 ns before the via
-  resistances were set back.
 
 The functional limits of the design, such as shared groups that reach beyond
 the 3x3 window, are listed in the README, section 6, and do not depend on the

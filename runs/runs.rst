@@ -35,22 +35,27 @@ are listed in section 2.
    12   1d9ba6e  GDS             func    n/a        n/a       n/a       n/a       0      n/a    n/a         8
    13   1d9ba6e  ECO round 1     func    +310       +0.900    0.00      -0.033    0      n/a    n/a         4
    14   61f0268  timing checks   all     n/a        +0.159    0.00      -0.166    n/a    n/a    n/a         6
+   15   5f0cb87  sign-off        all     31,194     +0.111    0.00      -0.0065   0      n/a    649,851     8
+   16   8e40bd5  grid check      n/a     31,194     n/a       n/a       n/a       n/a    n/a    n/a         2
+   17   8e40bd5  clock tree      shift   n/a        n/a       n/a       n/a       n/a    n/a    n/a         3
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
-cell area. Overflow is the global-route estimate after placement.
+cell area. Overflow is the global-route estimate after placement. Run 15
+started at commit 4eff70b and went on from its routed database at 5f0cb87.
 
 2. Records
 ==========
 
 The records below give cause, fix and the figures before and after.
 
-* ``001_queue_depth.rst``: first synthesis and the choice of QUEUE_DEPTH.
-* ``002_placement.rst``: first placement and the forwarded-clock estimate.
-* ``003_clock_tree.rst``: the stock tree and the planned trunk.
-* ``004_route_standin.rst``: routing and GDS on a stand-in tree.
-* ``005_eco_hold.rst``: hold ECO on the first routed database.
-* ``006_signoff_first.rst``: first sign-off runs on routed layouts.
-* ``007_eco_setup.rst``: setup and hold ECO on the second routed layout.
-* ``008_signoff_eco.rst``: sign-off timing on the first ECO round, and
-  the via resistances.
+* Run 1 and 2: first synthesis, and the choice of QUEUE_DEPTH.
+* Runs 3 to 5: first placement, and the forwarded-clock estimate.
+* Runs 6 to 8: clock tree, the stock tree and the planned trunk.
+* Run 9: routing and finishing on a stand-in tree.
+* Run 11: hold ECO on the routed database.
+* Runs 10 and 12: first sign-off on a layout.
+* Run 13: setup and hold ECO on the routed layout.
+* Run 14: sign-off timing on the first ECO round, and the via resistances.
+* Run 15: first full pass from RTL to sign-off, with runs 16 and 17,
+  which check the fixes that followed it.
