@@ -139,8 +139,18 @@ rtl          pass    6 of 6         1894
 mutants      pass    2 of 2         1908
 ===========  ======  ==========  =======
 
-The frozen and rebuilt checks had nothing to judge. DRC, LVS, the IR drop check and the record, goals, levels and
-faults checks had not ended when this record was written.
+LVS then passed all 25 items after 2,995 s. The frozen and rebuilt checks
+had nothing to judge. DRC, the IR drop check and the record, goals,
+levels and faults checks had not ended when this record was written.
+
+The kit's rule sets that had ended by then were read directly. Six
+reported no marker. The back-end set reported 1,047 markers of Pad.fR,
+the recommended exit length of 7 um for the wiring at a pad, on Metal2 to
+TopMetal2 (577 of them on Metal2). The density set reported 13 windows of
+800 um by 800 um under the minimum metal coverage of 25%, six on Metal1,
+four on Metal2, one on Metal3 and two on Metal4. All but one lie between
+x = 400 um and 1,600 um, over the west part of the core, which holds
+little logic. Two rule sets were still running.
 
 The worst slack of each mode and corner is in the next table, in ns.
 
