@@ -982,8 +982,10 @@ The design is not signed off. The points below are open at hand-off.
   the slow corner, the shift-mode port skew of the same flops (1.52 ns
   against 1.2 ns), the supply connection of the output hold delay cells and
   the fanout limit on two region drivers. The fixes of section 6 and
-  section 7 for these came after it and have been checked only on a trial
-  tree (run 17) and a patched copy of its database (run 16).
+  section 7 for these came after it. Run 18, a second pass with them,
+  passed the grid and clocks checks on its ECO database, but its final ECO
+  session left a hold miss of 0.118 ns on ``scan_en`` in shift mode and
+  stopped the flow before finishing.
 * Sign-off's electrical check stands in its pending list. Run 15 had 2 SRAM
   input pins over slew and 6 pins over capacitance besides the fanout
   misses above.

@@ -257,6 +257,43 @@ Largest clock buffer fanout         10          8
 Regions                             41          43
 ==================================  ==========  ==========
 
+4.1 Second full pass
+--------------------
+
+Run 18 is a second pass from a fresh clone at commit 8e40bd5, built with
+``make finish`` on 8 threads. Its tree matched the trial of run 17. The
+ECO's own timing after each session is below, in ns.
+
+=====  ======  ==========  ==========  ==========
+Mode   Corner  Setup WNS   Hold WNS    Hold WNS
+               session 2   session 1   session 2
+=====  ======  ==========  ==========  ==========
+func   slow    +0.736      +0.085      +0.059
+func   fast    +3.057      -0.039      +0.026
+shift  slow    +2.923      -0.011      -0.059
+shift  fast    +6.965      -0.039      +0.026
+=====  ======  ==========  ==========  ==========
+
+Before the ECO, shift hold at the slow corner was -0.272 ns, against
+-0.777 ns in run 15, since the SPI flops now clock with the rest of the
+tree. The second session mended the misses that it was given, but left
+scan_en into u_spi_slave.shift_data[12] at -0.059 ns, and the stage
+stopped on that miss before finishing. Delay cells on some SCE pins of
+the scan_en net change the load that the others see, so a session can
+open a miss that the previous one did not have.
+
+Run 18's ECO database was judged by a sign-off run limited to the slack,
+grid, electrical and clocks checks, before finishing. The grid check
+passed, so the delay cells are now connected. No clock buffer was over the
+fanout limit. Hold missed by 0.118 ns on two scan_en endpoints of the SPI
+shifter in shift mode at the slow corner, and by 0.0025 ns on one bank 1
+address pin at the fast corner. 4 SRAM input pins were over slew (worst
+0.618 ns against 0.595 ns) and 12 pins over capacitance, the worst two
+repeaters that the ECO's setup repair added (383.6 fF and 361.6 fF).
+The clocks check passed every item, so the SPI flops' port skew in shift
+mode is within its limit. The worst setup slack was +0.262 ns. The run was
+not finished, so DRC, LVS and the checks on the GDS did not run on it.
+
 5. Unchecked
 ============
 

@@ -38,6 +38,7 @@ are listed in section 2.
    15   5f0cb87  sign-off        all     31,194     +0.111    0.00      -0.0065   0      n/a    649,851     8
    16   8e40bd5  grid check      n/a     31,194     n/a       n/a       n/a       n/a    n/a    n/a         2
    17   8e40bd5  clock tree      shift   n/a        n/a       n/a       n/a       n/a    n/a    n/a         3
+   18   8e40bd5  ECO session 2   all     n/a        +0.736    0.00      -0.059    0      0      n/a         8
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -57,5 +58,5 @@ The records below give cause, fix and the figures before and after.
 * Runs 10 and 12: first sign-off on a layout.
 * Run 13: setup and hold ECO on the routed layout.
 * Run 14: sign-off timing on the first ECO round, and the via resistances.
-* Run 15: first full pass from RTL to sign-off, with runs 16 and 17,
+* Run 15: first full pass from RTL to sign-off, with runs 16 to 18,
   which check the fixes that followed it.
