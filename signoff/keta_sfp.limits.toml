@@ -108,3 +108,9 @@ min    = 0.5
 [[goal]]
 figure = "bench_dropped_updates"
 max    = 0
+
+# Outline at RTL freeze: a 3,240 um square die, whose core holds the
+# frozen netlist and the nine macros at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 10500000
