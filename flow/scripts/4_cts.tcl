@@ -115,7 +115,8 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 
 set step_start [clock seconds]
-balance_spokes
+set tree_latest [balance_spokes]
+balance_spi_mux $tree_latest $balance_margin
 place_out_clk_tap [env_or CTS_OUT_CLK_LEAD 0.9]
 detailed_placement
 estimate_parasitics -placement

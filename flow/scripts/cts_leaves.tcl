@@ -6,16 +6,18 @@
 # Synthesis gives one sg13g2_slgcp_1 to each register enable, and the
 # largest drives 177 flops across the core. Each gate is cloned until
 # every copy drives one compact cluster within the clock-pin slew limit.
-# Sinks that sit on the pclk root net itself (ungated flops, the macro
-# clock pins and the out_clk pad) get a buffer for each cluster. Every
-# sink of the root net is then a gate or a tap, and the tree builder
-# makes one balanced tree for all of them.
+# The group gates of the RTL are left whole: they stand at the root and
+# each drives one branch. Sinks that sit on the pclk root net or on a
+# group gate's output itself (ungated flops, the macro clock pins and
+# the out_clk pad) get a buffer for each cluster. Every sink of a branch
+# net is then a leaf gate or a tap.
 #
 # The leaf load is 22 fF. At 30 fF, 51 flop clock pins behind the gate
 # copies reached 162 ps of slew at the typical corner once routed, over
 # the limit of 150 ps.
 
 set gate_master     sg13g2_slgcp_1
+set group_pattern   [env_or CTS_GROUP_GATES {u_core.u_clock_groups.*}]
 set tap_master      [env_or CTS_TAP_BUFFER sg13g2_buf_2]
 set out_clk_master  [env_or CTS_OUT_CLK_BUFFER sg13g2_buf_8]
 set leaf_sinks      8
@@ -147,8 +149,14 @@ proc split_gate {gate} {
 
 set block [ord::get_db_block]
 set gates {}
+set group_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $gate_master} {
+    if {[[$inst getMaster] getName] ne $gate_master} {
+        continue
+    }
+    if {[string match $group_pattern [$inst getName]]} {
+        lappend group_gates $inst
+    } else {
         lappend gates $inst
     }
 }
@@ -156,19 +164,19 @@ set gate_copies 0
 foreach gate $gates {
     incr gate_copies [split_gate $gate]
 }
-puts "clock gates: [llength $gates] from synthesis, $gate_copies copies added"
+puts "clock gates: [llength $group_gates] group gates, [llength $gates] leaf gates from synthesis, $gate_copies copies added"
 
 # ----------------------------------------------------------------------
 # Taps on the root net
 # ----------------------------------------------------------------------
 
-proc clock_tap {name cluster location {master ""}} {
+proc clock_tap {name source_net cluster location {master ""}} {
     if {$master eq ""} {
         set master $::tap_master
     }
     set block [ord::get_db_block]
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    [$tap findITerm A] connect $::root_net
+    [$tap findITerm A] connect $source_net
     set net [odb::dbNet_create $block ${name}_clock]
     [$tap findITerm X] connect $net
     move_sinks $cluster $net
@@ -179,44 +187,62 @@ proc clock_tap {name cluster location {master ""}} {
 set root_net [[[port_pad $block pclk] findITerm p2c] getNet]
 set dbu      [$block getDbUnitsPerMicron]
 
-set flop_points {}
-set macro_pins  [dict create]
+# Branch nets: the root and each group gate's output
+set branch_nets [list root $root_net]
+foreach gate $group_gates {
+    regexp {u_gate_([a-z_]+)(?:\[(\d+)\])?} [$gate getName] -> group index
+    if {$index ne ""} {
+        append group $index
+    }
+    lappend branch_nets $group [[$gate findITerm GCLK] getNet]
+}
+
 set out_clk_pin [[port_pad $block out_clk] findITerm c2p]
-foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
+set flop_count  0
+set tap_count   0
+set macro_count 0
+foreach {branch net} $branch_nets {
+    set flop_points {}
+    set macro_pins  [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            dict lappend macro_pins [$inst getName] [sink_point $iterm]
+        } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            lappend flop_points [sink_point $iterm]
+        }
     }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        dict lappend macro_pins [$inst getName] [sink_point $iterm]
-    } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
-        lappend flop_points [sink_point $iterm]
-    }
-}
 
-# Ungated flops
-set count 0
-foreach cluster [split_points $flop_points] {
-    incr count
-    clock_tap clock_tap_flops_$count $cluster [cluster_centre $cluster]
-}
-
-# Both clock pins of a macro, from a tap just outside its pin edge
-dict for {macro cluster} $macro_pins {
-    set box [[$block findInst $macro] getBBox]
-    lassign [cluster_centre $cluster] x y
-    set offset [expr {4 * $dbu}]
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-        set y [expr {[$box yMin] - $offset}]
-    } else {
-        set y [expr {[$box yMax] + $offset}]
+    # Ungated flops
+    set count 0
+    foreach cluster [split_points $flop_points] {
+        incr count
+        clock_tap clock_tap_${branch}_$count $net $cluster [cluster_centre $cluster]
     }
-    clock_tap ${macro}_clock_tap $cluster [list $x $y]
+    incr flop_count [llength $flop_points]
+    incr tap_count $count
+
+    # Both clock pins of a macro, from a tap just outside its pin edge
+    dict for {macro cluster} $macro_pins {
+        set box [[$block findInst $macro] getBBox]
+        lassign [cluster_centre $cluster] x y
+        set offset [expr {4 * $dbu}]
+        if {$y - [$box yMin] < [$box yMax] - $y} {
+            set y [expr {[$box yMin] - $offset}]
+        } else {
+            set y [expr {[$box yMax] + $offset}]
+        }
+        clock_tap ${macro}_clock_tap $net $cluster [list $x $y]
+        incr macro_count
+    }
 }
 
 # out_clk from a tap at the east core edge beside the output registers
 lassign [sink_point $out_clk_pin] x y
-clock_tap out_clk_tap [list [list $x $y $out_clk_pin]] \
+clock_tap out_clk_tap $root_net [list [list $x $y $out_clk_pin]] \
     [list [expr {[[$block getCoreArea] xMax] - 10 * $dbu}] $y] $out_clk_master
 
-puts "clock taps: $count for [llength $flop_points] ungated flops, [dict size $macro_pins] macros, out_clk"
+puts "clock taps: $tap_count for $flop_count ungated flops, $macro_count macros, out_clk"

@@ -139,41 +139,167 @@ proc nearest_point {points} {
     return [lrange $nearest 0 1]
 }
 
-# The out_clk tap and the SPI clock mux get spokes of their own, kept
-# out of the regions
+proc distance_um {from to} {
+    return [expr {(abs([lindex $from 0] - [lindex $to 0]) +
+                   abs([lindex $from 1] - [lindex $to 1])) / double($::dbu)}]
+}
+
+proc stage_count {from to} {
+    return [expr {max(1, int(ceil([distance_um $from $to] / $::stage_um)))}]
+}
+
+# The out_clk tap and the SPI clock mux get spokes of their own. Each
+# group gate heads a branch of its own, and the rest of the root net's
+# sinks form the always branch.
 set out_clk_tap [$block findInst out_clk_tap]
 set clock_mux   [$block findInst u_core.u_clock_mux.u_cell]
-set leaf_points {}
 set mux_pin     NULL
+set branches    [dict create]
+set always_points {}
 foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $out_clk_tap} {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $out_clk_tap || $inst in $group_gates} {
         continue
     }
-    if {[$iterm getInst] eq $clock_mux} {
+    if {$inst eq $clock_mux} {
         set mux_pin $iterm
         continue
     }
-    lappend leaf_points [sink_point $iterm]
+    lappend always_points [sink_point $iterm]
 }
 if {$mux_pin eq "NULL"} {
     error "the SPI clock mux takes no pclk from the root net"
 }
-set regions [split_points $leaf_points region_fits]
-
-# Region drivers and leaf buffers stand on the sink nearest the centre
-# of what they drive, which is always a legal spot.
-set drivers {}
-foreach region $regions {
-    lappend drivers [concat [nearest_point $region] [list $region]]
+if {[llength $always_points] > 0} {
+    dict set branches always [list NULL $always_points]
+}
+foreach {branch net} [lrange $branch_nets 2 end] {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [sink_point $iterm]
+        }
+    }
+    set gate [lindex $group_gates [expr {[lsearch -exact $branch_nets $branch] / 2 - 1}]]
+    dict set branches $branch [list $gate $points]
 }
 
-# Every spoke gets the stage count of the longest, so that the regions
-# are reached through the same number of buffers.
-set stages 1
-foreach driver $drivers {
-    lassign $driver x y
-    set length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-    set stages [expr {max($stages, int(ceil($length / $stage_um)))}]
+# ----------------------------------------------------------------------
+# Branch plans
+# ----------------------------------------------------------------------
+
+# A branch splits its regions into compact parts of no more than the
+# branch fanout, and a hub buffer on the way to each part is shared by
+# its regions. Each region ends on a leg of its own, and the legs are given
+# stages so that every region of every branch is reached through the
+# same number of buffers.
+set branch_fanout [env_or CTS_BRANCH_FANOUT 6]
+
+proc branch_plan {drivers from depth} {
+    if {[llength $drivers] <= $::branch_fanout} {
+        set legs {}
+        foreach driver $drivers {
+            lappend legs [list leg $driver $from $depth]
+        }
+        return $legs
+    }
+    set parts [split_points $drivers branch_fits]
+    if {[llength $parts] > $::branch_fanout} {
+        set xs [lmap driver $drivers {lindex $driver 0}]
+        set ys [lmap driver $drivers {lindex $driver 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $drivers]
+        set half [expr {[llength $sorted] / 2}]
+        set parts [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+    }
+    set nodes {}
+    foreach part $parts {
+        set hub [toward $from [nearest_point $part] [expr {$::stage_um * $::dbu}]]
+        lappend nodes [list hub $hub $from 1 [branch_plan $part $hub [expr {$depth + 1}]]]
+    }
+    return $nodes
+}
+
+# A hub stands one stage from its parent on the way to its part, east
+# or west first as the chains run, so that sharing adds no stage.
+proc toward {from to reach} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set dx [expr {abs($x1 - $x0)}]
+    if {$dx + abs($y1 - $y0) <= $reach} {
+        return [list $x1 $y1]
+    }
+    if {$dx >= $reach} {
+        return [list [expr {int($x0 + ($x1 > $x0 ? 1 : -1) * $reach)}] $y0]
+    }
+    return [list $x1 [expr {int($y0 + ($y1 > $y0 ? 1 : -1) * ($reach - $dx))}]]
+}
+
+proc branch_fits {drivers} {
+    return [expr {[llength $drivers] <= $::branch_fanout}]
+}
+
+proc plan_depth {nodes} {
+    set deepest 0
+    foreach node $nodes {
+        if {[lindex $node 0] eq "leg"} {
+            lassign $node kind driver from depth
+            set deepest [expr {max($deepest, $depth + [stage_count $from [lrange $driver 0 1]])}]
+        } else {
+            set deepest [expr {max($deepest, [plan_depth [lindex $node 4]])}]
+        }
+    }
+    return $deepest
+}
+
+# Group gate and its driver, or the always branch's two matching
+# buffers, stand at the root ahead of the plan.
+set head_stages 2
+set plans [dict create]
+set deepest 0
+dict for {branch entry} $branches {
+    lassign $entry gate points
+    set drivers {}
+    foreach region [split_points $points region_fits] {
+        lappend drivers [concat [nearest_point $region] [list $region]]
+    }
+    set plan [branch_plan $drivers [list $root_x $root_y] $head_stages]
+    dict set plans $branch $plan
+    set deepest [expr {max($deepest, [plan_depth $plan])}]
+}
+set stages $deepest
+
+# ----------------------------------------------------------------------
+# Buffer sizing
+# ----------------------------------------------------------------------
+
+# Each branch buffer is sized to the wire and pins that it drives. Only
+# the trunk and hubs with long legs come out as sg13g2_buf_16.
+set branch_wire_ff_per_um 0.2
+set branch_pin_ff         8.0
+
+proc size_buffer {buffer} {
+    set net [[$buffer findITerm X] getNet]
+    lassign [sink_point [$buffer findITerm X]] x0 y0
+    set wire 0.0
+    set pins 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr pins
+        set wire [expr {$wire + [distance_um [list $x0 $y0] [sink_point $iterm]]}]
+    }
+    set load [expr {$wire * $::branch_wire_ff_per_um + $pins * $::branch_pin_ff}]
+    if {$load <= 50.0} {
+        set master sg13g2_buf_4
+    } elseif {$load <= 160.0} {
+        set master sg13g2_buf_8
+    } else {
+        set master sg13g2_buf_16
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $master]
 }
 
 # ----------------------------------------------------------------------
@@ -192,35 +318,80 @@ set trunk_net [buffer_chain clock_trunk $trunk_net $entry [list $root_x $root_y]
 
 # Splitters at the root keep each buffer within the fanout limit, with
 # two places on the last for the out_clk and SPI clock mux spokes
-set splitter_count [expr {int(ceil(([llength $drivers] + 2) / double($fanout)))}]
+set splitter_count [expr {int(ceil(([dict size $branches] + 2) / double($fanout)))}]
 set splitters {}
 for {set k 0} {$k < $splitter_count} {incr k} {
     lappend splitters [trunk_buffer clock_root_$k $trunk_net $root_x $root_y]
 }
 
 # ----------------------------------------------------------------------
-# Spokes and leaf buffers
+# Branches
 # ----------------------------------------------------------------------
 
-set leaf_count 0
-set k 0
-foreach driver $drivers {
-    lassign $driver x y region
-    set source [lindex $splitters [expr {$k / $fanout}]]
-    set region_net [buffer_chain clock_region_$k $source [list $root_x $root_y] [list $x $y] $stages]
-    set j 0
-    foreach cluster [split_points $region leaf_fits] {
-        set net [trunk_buffer clock_region_${k}_leaf_$j $region_net {*}[nearest_point $cluster] $leaf_master]
-        move_sinks $cluster $net
-        incr j
-        incr leaf_count
+set region_count 0
+set leaf_count   0
+set sized        {}
+set region_stages [dict create]
+
+proc build_nodes {branch nodes net} {
+    foreach node $nodes {
+        if {[lindex $node 0] eq "hub"} {
+            lassign $node kind hub from count children
+            set name clock_${branch}_hub_[incr ::hub_count]
+            set hub_net [buffer_chain $name $net $from $hub $count]
+            for {set k 1} {$k <= $count} {incr k} {
+                lappend ::sized [[ord::get_db_block] findInst ${name}_$k]
+            }
+            build_nodes $branch $children $hub_net
+            continue
+        }
+
+        # Legs take the stages left to the common depth
+        lassign $node kind driver from depth
+        lassign $driver x y region
+        set n $::region_count
+        set count [expr {$::stages - $depth}]
+        set region_net [buffer_chain clock_region_$n $net $from [list $x $y] $count]
+        dict set ::region_stages $n $count
+        for {set k 1} {$k <= $count} {incr k} {
+            lappend ::sized [[ord::get_db_block] findInst clock_region_${n}_$k]
+        }
+        set j 0
+        foreach cluster [split_points $region leaf_fits] {
+            set leaf_net [trunk_buffer clock_region_${n}_leaf_$j $region_net {*}[nearest_point $cluster] $::leaf_master]
+            move_sinks $cluster $leaf_net
+            incr j
+            incr ::leaf_count
+        }
+        incr ::region_count
     }
+}
+
+set hub_count 0
+set k 0
+dict for {branch entry} $branches {
+    lassign $entry gate points
+    set source [lindex $splitters [expr {$k / $fanout}]]
+    if {$gate eq "NULL"} {
+        set head_net [trunk_buffer clock_${branch}_match $source $root_x $root_y $leaf_master]
+    } else {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $source
+        place_at $gate [legal_point $root_x $root_y]
+        set head_net [[$gate findITerm GCLK] getNet]
+    }
+    set head_net [trunk_buffer clock_${branch}_driver $head_net $root_x $root_y $leaf_master]
+    lappend sized [$block findInst clock_${branch}_driver]
+    build_nodes $branch [dict get $plans $branch] $head_net
     incr k
+}
+foreach buffer $sized {
+    size_buffer $buffer
 }
 
 # The out_clk spoke has the stage count of its own length and no balance,
 # so the pad leads the output registers, which sit behind the longest
-# spokes' delay and their clock gates.
+# branches' delay and their clock gates.
 set out_clk_pin [$out_clk_tap findITerm A]
 lassign [sink_point $out_clk_pin] x y
 set out_clk_length [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
@@ -241,7 +412,7 @@ set mux_net [buffer_chain clock_spi_mux [lindex $splitters end] [list $root_x $r
 $mux_pin disconnect
 $mux_pin connect $mux_net
 
-puts "clock trunk: $trunk_stages stages to the root, [llength $drivers] regions at $stages stages, $leaf_count leaf buffers"
+puts "clock trunk: $trunk_stages stages to the root, [dict size $branches] branches, $hub_count hubs, $region_count regions at $stages stages, $leaf_count leaf buffers"
 puts "SPI clock mux: $mux_stages stages from the root"
 
 # ----------------------------------------------------------------------
@@ -256,7 +427,7 @@ puts "SPI clock mux: $mux_stages stages from the root"
 # of the latest sink of the whole tree. Parasitics are estimated again
 # after every pass, since a swap left unestimated reads up to 2 ns early.
 
-set spoke_ladder   {sg13g2_buf_16 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set spoke_ladder   {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set balance_margin [env_or CTS_BALANCE_MARGIN 0.05]
 
 proc clock_driver {iterm} {
@@ -338,7 +509,7 @@ proc balance_spokes {} {
 
             # Step the inner stage that stands lowest on the ladder
             set choice ""
-            for {set k 1} {$k < $::stages} {incr k} {
+            for {set k 1} {$k < [dict get $::region_stages $region]} {incr k} {
                 set level [lsearch $::spoke_ladder [[[$block findInst clock_region_${region}_$k] getMaster] getName]]
                 if {$level >= 0 && $level < [llength $::spoke_ladder] - 1 &&
                     ($choice eq "" || $level < [lindex $choice 1])} {
@@ -387,6 +558,7 @@ proc balance_spokes {} {
     }
     puts [format "spoke balance: %d steps, sinks %.3f to %.3f ns against %.3f ns" \
               $changes $earliest $latest $tree_latest]
+    return $tree_latest
 }
 
 # ----------------------------------------------------------------------
@@ -449,4 +621,103 @@ proc place_out_clk_tap {lead} {
     }
     puts [format "out_clk: tap on %s, pad input %.3f ns, earliest of %d output registers %.3f ns" \
               [$stage_net getName] [db_arrival $pad_pin] [llength $registers] $earliest]
+}
+
+# ----------------------------------------------------------------------
+# SPI clock mux in shift mode
+# ----------------------------------------------------------------------
+
+# In shift mode the SPI flops take pclk through the clock mux and the
+# builder's branch behind it. Run 18 had them late enough that scan_en
+# missed hold at their scan enables. With the select held to pclk for
+# the measurement alone, the mux input moves up its spoke while the SPI
+# flops arrive late, or the spoke steps down the ladder while they arrive
+# early, until their latest sink is within the margin of the tree's.
+
+proc mux_sinks {} {
+    set block [ord::get_db_block]
+    set mux [$block findInst u_core.u_clock_mux.u_cell]
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        for {set hop 0} {$hop < 12 && $iterm ne "NULL"} {incr hop} {
+            set driver [clock_driver $iterm]
+            if {$driver eq "NULL"} {
+                break
+            }
+            if {$driver eq $mux} {
+                lappend pins $pin
+                break
+            }
+            set iterm [clock_input $driver]
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "SPI clock mux: no register found behind the mux"
+    }
+    return $pins
+}
+
+proc balance_spi_mux {tree_latest margin} {
+    set block [ord::get_db_block]
+    set select [get_pins u_core.u_clock_mux.u_cell/S]
+    set_case_analysis 1 $select
+    set sinks [mux_sinks]
+    set mux_pin [[$block findInst u_core.u_clock_mux.u_cell] findITerm A1]
+    set moves 0
+
+    # Late: take pclk from an earlier stage of the spoke
+    for {set k [expr {$::mux_stages - 1}]} {$k >= 1} {incr k -1} {
+        if {[latest_arrival $sinks] <= $tree_latest} {
+            break
+        }
+        $mux_pin disconnect
+        $mux_pin connect [[[$block findInst clock_spi_mux_$k] findITerm X] getNet]
+        estimate_parasitics -placement
+        incr moves
+    }
+
+    # Stages beyond the new tap drive nothing
+    for {set k $::mux_stages} {$k >= 1} {incr k -1} {
+        set buffer [$block findInst clock_spi_mux_$k]
+        set net [[$buffer findITerm X] getNet]
+        if {$net eq [$mux_pin getNet]} {
+            break
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+
+    # Early: step the spoke's stages down the ladder
+    for {set pass 1} {$pass <= 12 && [latest_arrival $sinks] < $tree_latest - $margin} {incr pass} {
+        set stepped 0
+        for {set k 1} {$k <= $::mux_stages && !$stepped} {incr k} {
+            set buffer [$block findInst clock_spi_mux_$k]
+            if {$buffer eq "NULL"} {
+                break
+            }
+            set level [lsearch $::spoke_ladder [[$buffer getMaster] getName]]
+            if {$level >= 0 && $level < [llength $::spoke_ladder] - 1} {
+                set previous [lindex $::spoke_ladder $level]
+                $buffer swapMaster [[ord::get_db] findMaster [lindex $::spoke_ladder $level+1]]
+                estimate_parasitics -placement
+                if {[latest_arrival $sinks] > $tree_latest} {
+                    $buffer swapMaster [[ord::get_db] findMaster $previous]
+                    estimate_parasitics -placement
+                    continue
+                }
+                set stepped 1
+                incr moves
+            }
+        }
+        if {!$stepped} {
+            break
+        }
+    }
+
+    set latest [latest_arrival $sinks]
+    unset_case_analysis $select
+    puts [format "SPI clock mux: %d changes, %d SPI flops latest %.3f ns against %.3f ns" \
+              $moves [llength $sinks] $latest $tree_latest]
 }
