@@ -83,7 +83,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 
-.PHONY: all synth synth_report check_sdc early floorplan place cts route eco finish handoff clean ci ci_model ci_function ci_flow
+.PHONY: all synth synth_report check_sdc early floorplan place cts route eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_flow
 
 all: finish
 
@@ -167,8 +167,12 @@ finish:    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 # Hand-off views
 # ----------------------------------------------------------------------
 
-handoff: $(BUILD_DIR)/6_final.odb flow/scripts/7_handoff.tcl
+handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/scripts/7_handoff.tcl
 	$(OPENROAD) flow/scripts/7_handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff.log
+
+# The pin list is generated from the final database and committed
+pin_list: $(BUILD_DIR)/6_final.odb flow/scripts/pin_list.py
+	openroad -python -exit flow/scripts/pin_list.py --odb $< --output doc/pin_list.rst
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -178,10 +182,13 @@ SIGNOFF_OUT ?= $(abspath $(BUILD_DIR)/..)/signoff
 SIGNOFF      = signoff run signoff/keta_sfp.toml -D build=$(BUILD_DIR)
 CI_CORES   ?= 8
 
-ci: ci_model ci_function ci_flow
+ci: ci_model ci_function ci_mbist_fault ci_flow
 
 ci_model:
 	python3 -m pytest -q tests/test_model.py
+
+ci_mbist_fault:
+	python3 tests/mbist_fault/run.py --jobs 3 --work $(abspath $(BUILD_DIR)/..)/mbist_fault
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
@@ -234,6 +241,7 @@ checks:
 	python3 tests/reset_x/run.py || status=1; \
 	python3 tests/reset_x/run.py $(FINAL).v || status=1; \
 	python3 tests/sram_enable/run.py || status=1; \
+	python3 tests/mbist_fault/run.py --jobs 3 --work $(abspath $(BUILD_DIR)/..)/mbist_fault || status=1; \
 	python3 tests/scan_shift/run.py $(FINAL).v --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
