@@ -3,6 +3,8 @@
   "files": [
     "rtl/sync_2ff.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_groups.sv",
     "rtl/pad_in.sv",
     "rtl/pad_out.sv",
     "rtl/pad_out_scan.sv",

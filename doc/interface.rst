@@ -67,6 +67,11 @@ and ``out_data`` on the rising edge of ``out_clk``.
 ``spi_sck`` runs at up to 20 MHz and is asynchronous to ``pclk``. It runs only
 while ``spi_cs_n`` is low. Every SPI access needs ``pclk`` running.
 
+Inside the core the clock of each idle part of the logic is stopped. This is
+invisible at the ports. Every port behaves the same whether a part is clocked
+or not, no transfer waits for a part to wake, and ``out_clk`` runs whenever
+``pclk`` runs.
+
 3.2 Resets
 ----------
 
@@ -162,6 +167,17 @@ pulse height ``r`` (14 bits) is corrected as follows.
    hit = (e >= 1) and (e >= threshold)
 
 A pixel that is not a hit has energy 0 for the event former.
+
+A pair whose two raw heights are both below RAW_FLOOR (``pix_a < RAW_FLOOR``
+and ``pix_b < RAW_FLOOR``) is skipped. Its calibration entries are not read,
+and both pixels have energy 0, exactly as two pixels that are not hits. A
+pair with one raw height at or above RAW_FLOOR is corrected as above. The
+floor saves power at low occupancy and changes no result as long as no pixel
+below it could be a hit. Set RAW_FLOOR at or below the lowest raw height that
+any pixel's calibration can turn into a hit. For pixel ``p`` that height is
+the smallest ``r`` with ``e >= 1`` and ``e >= threshold``, which is above its
+offset. RAW_FLOOR resets to 0, which skips no pair, and the datapath reset
+keeps it.
 
 4.4 Events
 ----------
@@ -301,6 +317,7 @@ Writing a read-only register is ignored. The register map is below.
    0x08     BELOW_BASE      RO      0            events with energy below BASE, saturating
    0x09     LIST_DROPS      RO      0            events left out of the list, saturating
    0x0A     MBIST_RESULT    RO      0            8:0 failing macros (bit 0 calibration, bits 1 to 8 banks 0 to 7)
+   0x0B     RAW_FLOOR       RW      0x00000000   13:0 floor on raw pulse heights, pairs below it skipped (section 4.3)
    0x10-17  DROP_COUNT0-7   RO      0            15:0 updates dropped by bank queue n, saturating
    =======  ==============  ======  ===========  ==========================================================
 

@@ -100,12 +100,29 @@ records back while it runs and opens with a header word whose energy field is
 0, which no event can produce. It then sends one word per count, 32,768 in
 all. The word formats and order are in section 8 of the interface datasheet.
 
+2.5 Empty pairs
+---------------
+
+A pair whose two raw heights, ``pix_a`` and ``pix_b`` as received, are both
+strictly below RAW_FLOOR is an empty pair. Its calibration word is not read,
+the lane registers keep their contents, and both pixels reach the event former
+with energy 0, as two pixels that are not hits. Frame counting, the window and
+the events treat an empty pair exactly as such a pair. A pair with one raw
+height at or above the floor is read and corrected in full.
+
+RAW_FLOOR resets to 0, which makes no pair empty, so the chip then behaves as
+it would without the floor. The datapath reset keeps it, as configuration.
+The host sets it at or below the lowest raw height that any pixel's
+calibration can turn into a hit (interface datasheet, section 4.3). The floor
+saves the calibration read and the lane activity of the empty pairs, which
+dominate the front end's power at low occupancy (section 11).
+
 3. Units and pipeline
 =====================
 
 The datapath is one ``pclk`` pipeline, and every kit cell sits behind a
-wrapper (``sram_cal``, ``sram_bank``, ``sync_2ff``, ``clock_mux`` and the pad
-cells). The units and their estimated sizes in synthesized cells, before
+wrapper (``sram_cal``, ``sram_bank``, ``clock_gate``, ``sync_2ff``,
+``clock_mux`` and the pad cells). The units and their estimated sizes in synthesized cells, before
 scan, clock tree and repair, are listed below, hardest first.
 
 .. table:: Units
@@ -122,10 +139,11 @@ scan, clock tree and repair, are listed below, hardest first.
    ``out_stream``            list FIFO, dump sequencer, output registers                                1,500
    SPI and registers         shifter, handshake, registers (``spi_slave``, ``spi_sync``, ``regs``)      1,500
    ``mbist_ctrl``            March C- through the BIST ports, two banks at a time                       1,200
-   ``pix_rx``                input capture, pair and frame counters, frame errors                       300
+   ``pix_rx``                input capture, pair and frame counters, frame errors, empty pairs          300
+   ``clock_groups``          group enables and the ten group clock gates (section 6.1)                  100
    ========================  =========================================================================  ==========
 
-The units add up to about 24,300 synthesized cells at a QUEUE_DEPTH of 8. The
+The units add up to about 24,400 synthesized cells at a QUEUE_DEPTH of 8. The
 clock tree, hold buffers and repair add about a quarter, which gives about
 30,400 placed cells. QUEUE_DEPTH is set after the first synthesis, within 4 to
 16, to come nearest 31,000 placed cells. It sets the burst tolerance of a bank
@@ -266,6 +284,95 @@ Three corners are used. ``slow_1p08V_125C`` is timed for setup and hold,
 limit and the SRAM energy estimates. The kit gives the SRAM macros a fast view
 at 1.32 V and -55 C, which is used at the fast corner.
 
+6.1 Clock groups
+----------------
+
+The core's ``pclk`` logic is split into eleven clock groups. The ``always``
+group runs on ``pclk`` itself. Each of the other ten has a group clock gate
+near the root of the tree, which stops the whole branch while the group has
+nothing to do. This is a change made after RTL freeze. The first full layout
+(run 15) gated the clock only at the leaves, so its tree drew about 9.8 mW at
+every load, and its power report gave 38% of full-load power at idle and 79%
+at partial load, against the specification's 15% and 65% (section 11.1). The leaf gates stay as
+they were, since they carry the saving at full load.
+
+The groups are listed below with their contents and clocks. ``out_clk`` is
+taken ahead of the group gates and runs free.
+
+.. table:: Clock groups
+
+   ================  ===========================================================  ===================  =======================================
+   Group             Contents                                                     Clock                Gate instance
+   ================  ===========================================================  ===================  =======================================
+   ``always``        ``pix_rx`` input register, ``reset_ctrl``, ``spi_sync``      ``pclk``             none
+                     pclk side, ``regs``, ``mbist_ctrl``, the read slots and
+                     clear pacing of ``hist_array``, the group enables
+   ``front``         ``pix_rx`` datapath, ``cal_port`` with ``u_cal``, both       ``front_clock``      ``u_clock_groups.u_gate_front``
+                     ``cal_lane``, ``nbr_window``, ``clu_event``, ``bin_map``
+   ``bank0`` to      ``hist_queue`` k, ``hist_bank`` k with ``u_bank[k]``         ``bank_clock[k]``    ``u_clock_groups.u_gate_bank[k]``
+   ``bank7``
+   ``output``        ``out_stream``                                               ``output_clock``     ``u_clock_groups.u_gate_output``
+   ================  ===========================================================  ===================  =======================================
+
+Each group gate is an sg13g2_slgcp_1 whose enable comes from a register in
+``clock_groups``. The register is set in the cycle before every edge that the
+group needs. Its input is the OR of the group's own demand and of every source
+outside the group that can write into it in the next cycle. A unit's demand
+is high in every cycle in which one of its registers changes at the next edge,
+or in which it accesses its macro. It therefore covers the group's unfinished
+work, such as a record on the output registers that must be taken down, a
+macro read whose read-data register needs the next edge, or the last word of
+a dump. Sources outside the group are taken one cycle ahead of the register
+that they reach. The enable sources of each group are listed below.
+
+.. table:: Group enable sources (registered, so each opens the gate for the next edge)
+
+   ==============  ==========================================================================================
+   Group           Source, one cycle ahead of the edge it needs
+   ==============  ==========================================================================================
+   ``front``       demand of ``pix_rx``, ``cal_port``, both lanes, ``nbr_window``, ``clu_event`` or ``bin_map``
+   ``front``       the ``pix_valid`` pin, for the pair that enters the input register
+   ``front``       a calibration access that ``regs`` passes on in the next cycle
+   ``front``       CONTROL.MBIST accepted, and MBIST testing ``u_cal``
+   ``bank`` k      demand of ``hist_queue`` k or ``hist_bank`` k
+   ``bank`` k      an SPI or dump read offered to bank k or held for it
+   ``bank`` k      an event of a pixel of bank k leaving ``clu_event``
+   ``bank`` k      an SPI histogram read or a dump read of bank k in the next cycle
+   ``bank`` k      a clear in the next cycle
+   ``bank`` k      CONTROL.MBIST accepted, and MBIST testing bank k
+   ``output``      demand of ``out_stream``
+   ``output``      an event leaving ``clu_event`` while list mode is on or a register write may turn it on
+   ``output``      a dump in the next cycle
+   ==============  ==========================================================================================
+
+The demand terms include the state in flight: the pipeline valids, the
+pending calibration write and read, the row-buffer flush, a queue that is not
+empty, the bank's read and write stages and clear sweep, the list FIFO, the
+dump sequencer and ``out_valid``.
+
+A group wakes with no latency. Every source is seen in the cycle before the
+group's first edge, so the first pair of a frame after idle, an SPI access, a
+calibration write, a histogram read, a clear, a dump and an MBIST start all
+find their group clocked. A group stops one edge after its last change,
+because its demand in the last busy cycle also opens the gate for the edge
+after. This one-cycle hold-over keeps the enable a plain OR of registered
+terms.
+
+While a group sleeps its registers hold, and no port sees a difference.
+``out_valid`` is low, since the output group takes every record down before
+it stops, and ``out_data`` holds its last word. ``spi_miso``, ``mbist_done``
+and ``mbist_fail`` come from the ``always`` group and the ``spi_sck`` domain,
+and ``out_clk`` runs free.
+
+Every group is awake out of reset. The chip reset and the datapath reset clear
+the group registers asynchronously, so they need no edge, and the enables
+follow from the cleared state. The reset synchronizer, the datapath reset
+counter, the SPI handshake and the registers stay in the ``always`` group, so
+every reset is taken and released with the groups asleep. In test mode
+``test_mode`` drives the group gates' test enables, so every group clocks in shift
+and capture. An RTL assertion in ``clock_groups`` checks in every cycle that
+no group with a register to change at the next edge has its enable low.
+
 7. Resets
 =========
 
@@ -329,9 +436,11 @@ their full rates. In ``mbist`` the BIST enables are 1, so the paths from
 ``mbist_ctrl`` through the BIST pins are timed at 100 MHz.
 
 In ``shift`` the clock mux feeds ``pclk`` to the ``spi_sck``-domain flops and
-the resets come from ``rst_n``. The clock gates' test enables follow
-``scan_en``, so every gate is open while the chains shift and keeps its
-function in the capture cycle. Every chain therefore shifts on ``pclk``. ``scan_en`` is left free, so that both the scan-input
+the resets come from ``rst_n``. The leaf clock gates' test enables follow
+``scan_en``, so every leaf gate is open while the chains shift and keeps its
+function in the capture cycle. The group gates' test enables follow
+``test_mode``, so every group clocks in shift and in capture. Every chain
+therefore shifts on ``pclk``. ``scan_en`` is left free, so that both the scan-input
 paths and the capture paths are timed at 25 MHz. The SPI flops and the core
 flops then share ``pclk``, and no functional crossing exception applies to the
 paths between them. ``sck`` clocks no chain in this mode, which is why its
@@ -449,31 +558,44 @@ measures this on the final layout. The die has a seal ring and fill.
 ``pclk`` enters at its west pad and runs on a buffered Metal5 trunk to the
 root at the middle of the upper bank channel, at about x = 1,180 um and
 y = 1,370 um in core coordinates. The core centre falls on bank row 2, so the
-root moves up into the channel. From the root a balanced tree reaches every
-flop and both clock pins of each macro (A_CLK and A_BIST_CLK). The farthest
-core corner is about 2.56 mm from the root in Manhattan distance.
+root moves up into the channel. At the root the tree splits into one branch
+for each clock group of section 6.1. Each gated branch starts with its group
+gate within about 100 um of the root, sg13g2_slgcp_1 driving a buffer. The
+branches reach every flop and both clock pins of each macro (A_CLK and
+A_BIST_CLK), and a macro's clock pins hang on its group's branch. A branch
+leaves the trunk where its sinks lie, so the ``front`` and ``always`` branches
+may leave it near the west pads. The ``always`` branch is delay-matched to the
+gated ones, so that skew is measured across all groups. The farthest core
+corner is about 2.56 mm from the root in Manhattan distance.
 
 The insertion delay from the pad to every clock pin is at most 3.5 ns at the
-slow corner, with at most 0.6 ns of skew. The budget is split as below.
+slow corner, with at most 0.6 ns of skew. The budget below starts from the
+first full layout, which reached its latest sink through pad, trunk, spokes
+and leaf gate.
 
 .. table:: Insertion delay budget (slow corner)
 
-   ====================================  =========
-   Part                                  Budget
-   ====================================  =========
-   input pad and its first buffer        0.8 ns
-   trunk to the root                     1.2 ns
-   distribution from the root            1.5 ns
-   total                                 3.5 ns
-   ====================================  =========
+   ==============================================  ==================
+   Part                                            Budget
+   ==============================================  ==================
+   pad to the latest sink, leaf gate included      2.85 ns (measured)
+   group gate and its buffer                       0.4 ns
+   margin                                          0.25 ns
+   total                                           3.5 ns
+   ==============================================  ==================
+
+The tree stage is judged on its measured insertion delay before routing. A
+group enable is launched by a flop at about 2.9 ns and checked at its gate at
+about 2.0 ns, so the clock-gating check leaves about 9 ns less the wire to the
+root.
 
 The trunk is 1.5 mm to 1.8 mm long, depending on where the ``pclk`` pad sits
 in the west pixel group.
 
-Synthesis gives one clock gate to each register enable, and placement puts it
-beside its registers at the leaves. No gate sits near the root, so gating adds
-no stage to the trunk. Leaves have at most eight sinks, the Liberty fanout
-limit. sg13g2_slgcp_1 reaches the 150 ps clock-pin slew limit at about 35 fF.
+Synthesis also gives one leaf clock gate to each register enable, and
+placement puts it beside its registers. The leaf gates stay behind the group
+gates, so a register in a group is clocked only when both are open. Leaves
+have at most eight sinks, the Liberty fanout limit. sg13g2_slgcp_1 reaches the 150 ps clock-pin slew limit at about 35 fF.
 Eight read-data flops spread along 110 um of a bank's A_DOUT edge load it with
 about 38 fF, so a gate drives at most six flops where they are spread along a
 macro edge, or drives a buffer.
@@ -506,12 +628,20 @@ slow corner, as the specification's limits set it.
    MBIST                                                     at most full load
    ========================================================  ==========================
 
-Flops are gated by the pipeline valids, the queue and FIFO write enables, the
-register write strobes and the MBIST enable. The row buffers are written one
-pair slot per cycle, so only that slot is clocked in each cycle. The risk for
-the partial-load ratio is the front end, because the calibration read and the
-lanes run on every pair whatever the occupancy. The power ratio script
-measures idle, partial and MBIST power against full load.
+Flops are gated at the leaves by the pipeline valids, the queue and FIFO
+write enables, the register write strobes and the MBIST enable. The row
+buffers are written one pair slot per cycle, so only that slot is clocked in
+each cycle. Above the leaves the group gates of section 6.1 stop whole
+branches of the tree. At idle only the trunk, the ``always`` branch and
+leakage remain. At partial load the ``front`` group runs, the banks wake for
+their few updates and the output group sleeps with list mode off. In MBIST
+only the groups of the macros under test run.
+
+The risk for the partial-load ratio is the front end, because the calibration
+read and the lanes run on every pair whatever the occupancy. The front end
+therefore rests on empty pairs (section 2.5). With RAW_FLOOR set, an empty
+pair costs no calibration read and no lane register load. The power ratio
+script measures idle, partial and MBIST power against full load.
 
 11.2 SRAM power estimates
 -------------------------
@@ -588,6 +718,44 @@ change of A_BIST_EN. The test is started from CONTROL.MBIST and reports on
 ``mbist_done``, ``mbist_fail`` and MBIST_RESULT. MBIST must pass in simulation
 on the final netlist.
 
+12.3 Testbench runs
+-------------------
+
+The testbench has twelve runs, named by their ``+test`` argument. Each is
+checked against the reference model or against values that the
+specification fixes. The runs that cover the resets, the clock groups and
+the raw height floor are listed below.
+
+.. table:: Reset, clock group and floor cases
+
+   =================================================  ==============================================================
+   Case                                               Runs
+   =================================================  ==============================================================
+   each reset alone in mid-traffic                    ``resets`` (chip and datapath resets in mid-frame, shifter
+                                                      reset in mid-write during frames), ``calibration``
+   an access in the first cycle after each reset      ``resets`` (SPI access at once after each chip reset, a
+                                                      transaction 100 ns after ``spi_cs_n`` rises, frames swept
+                                                      across the end of the datapath reset), ``idle``, ``spi``
+   each reset at its minimum length, alone            ``resets`` (``rst_n`` low for 100 ns, ``spi_cs_n`` high for
+                                                      100 ns, the datapath reset's 16 cycles), ``spi``
+   resets together                                    ``resets`` (datapath and chip reset, chip reset during a
+                                                      pending read with ``spi_cs_n`` high)
+   resets from a random start state                   ``resets`` (row buffers, queues and list FIFO full of hits
+                                                      when each reset strikes)
+   each cycle of a transfer between pclk and sck      ``resets`` (chip reset in each step of a write's and a
+                                                      pending read's crossing, ``spi_cs_n`` raised in each step of
+                                                      a write's crossing)
+   frame, SPI access, calibration, clear, histogram   ``idle`` (each after the groups have gone to sleep)
+   read and dump to sleeping groups
+   single list record, records apart, last dump word  ``idle``, ``shapes``, ``dump``
+   each reset while the groups sleep                  ``idle``
+   MBIST from idle and reads of sleeping banks        ``mbist``
+   DUMP written while a dump runs, with SOFT_RESET    ``dump``
+   raw height floor                                   ``shapes`` (floor of 200, pairs below, across and at the
+                                                      floor), ``partial`` (floor from the calibration loaded),
+                                                      ``spi``, ``resets``
+   =================================================  ==============================================================
+
 13. Timing budgets
 ==================
 
@@ -630,10 +798,14 @@ covered by the output pad's fast-corner delay.
 The following decisions were taken after the first architecture and bind the
 RTL and the flow.
 
-* Clock gates are not instantiated in the RTL. Register enables are written as
-  plain conditions and mapped to sg13g2_slgcp_1 at synthesis, with the test
-  enable (SCE) driven by ``scan_en``. The gates are then open while the
-  chains shift, and the enable logic is still seen in capture.
+* Leaf clock gates are not instantiated in the RTL. Register enables are
+  written as plain conditions and mapped to sg13g2_slgcp_1 at synthesis, with
+  the test enable (SCE) driven by ``scan_en``. The gates are then open while
+  the chains shift, and the enable logic is still seen in capture.
+* The ten group gates are instantiated in the RTL, in ``clock_gate``
+  wrappers inside ``clock_groups``, with ``test_mode`` on SCE. They were added
+  after RTL freeze for the power report of run 15 (section 6.1), together
+  with the empty pairs of section 2.5 and RAW_FLOOR.
 * The SPI status bits BUSY and NOT_READY are decided on the third rising edge
   of ``spi_sck`` of a transaction. The acknowledge synchronizer has then had
   two edges, because ``spi_sck`` does not run between transactions.

@@ -13,8 +13,9 @@ Keta-SFP unit boundaries
 The chip is one flat layout level. Its RTL hierarchy is given below. Every kit
 cell sits behind a wrapper. All pclk logic is rising-edge, with an
 asynchronous active-low reset. Register enables are written as plain
-``if (enable)`` conditions and become clock gates (sg13g2_slgcp_1) at
-synthesis, so the RTL itself holds no clock gate.
+``if (enable)`` conditions and become leaf clock gates (sg13g2_slgcp_1) at
+synthesis. The only clock gates in the RTL are the ten group gates of
+``clock_groups`` (section 9), each in a ``clock_gate`` wrapper.
 
 .. code-block:: text
 
@@ -29,7 +30,9 @@ synthesis, so the RTL itself holds no clock gate.
          sync_2ff
        regs                    register file, request routing
        mbist_ctrl              March C-, two banks at a time
-       pix_rx                  input capture, pair and frame counters
+       clock_groups            group enables and group clock gates
+         clock_gate x10
+       pix_rx                  input capture, pair and frame counters, empty pairs
        cal_port                calibration memory access
          sram_cal
        cal_lane x2             offset, gain, threshold
@@ -45,7 +48,8 @@ synthesis, so the RTL itself holds no clock gate.
 Reset names used below: ``rst_n`` is the chip reset after its synchronizer
 (pclk domain), ``dp_rst_n`` the datapath reset (chip reset or
 CONTROL.SOFT_RESET). The datapath units use ``dp_rst_n``. ``regs``,
-``mbist_ctrl``, ``cal_port`` and the pclk side of ``spi_sync`` use ``rst_n``.
+``mbist_ctrl``, ``cal_port``, ``clock_groups`` and the pclk side of
+``spi_sync`` use ``rst_n``.
 
 2. Pixel path signals
 =====================
@@ -83,6 +87,7 @@ drives the configuration to the units and reads their counters and flags.
    ``list_enable``          1      regs -> out_stream      CONTROL.LIST_ENABLE
    ``bin_base``             15     regs -> bin_map         BIN_CONFIG.BASE
    ``bin_shift``            4      regs -> bin_map         BIN_CONFIG.SHIFT
+   ``raw_floor``            14     regs -> pix_rx          RAW_FLOOR
    ``soft_reset``           1      regs -> reset_ctrl      pulse, starts the 16-cycle datapath reset
    ``dp_reset_active``      1      reset_ctrl -> regs      datapath reset in progress
    ``dump_start``           1      regs -> out_stream      pulse
@@ -156,7 +161,11 @@ data is there.
 
 ``cal_port`` owns ``u_cal`` (sram_cal). ``pix_rx`` gives it the pair index
 one cycle ahead of the lanes, and it returns the 64-bit word ``{odd pixel
-entry, even pixel entry}`` (bits 31:0 for the even pixel). A pending SPI
+entry, even pixel entry}`` (bits 31:0 for the even pixel). For an empty pair
+(both raw heights below RAW_FLOOR) ``pix_rx`` leaves ``lane_read`` low and
+raises ``pair_empty`` with ``pair_valid``. The lanes then carry the pair
+index and the empty flag down their valid chain, keep their data registers
+and give the window energy 0 for both pixels. A pending SPI
 write of pixel ``p`` is done as a write-through in the lanes' read of word
 ``p >> 1`` with the byte mask selecting that pixel's half, or in any cycle
 without a lane read.
@@ -220,3 +229,64 @@ A_BIST_MEN low for one cycle before and after any change of A_BIST_EN. While
 ``scan_out[7:0]``, tied low in the RTL. The layout flow stitches chain ``k``
 from ``scan_in[k]`` to ``scan_out[k]``. In ``keta_sfp`` the pad of
 ``out_data[k]`` takes ``scan_out[k]`` when ``test_mode`` is high.
+
+9. Clock groups
+===============
+
+``clock_groups`` holds the group enable registers and the ten group gates. It
+takes ``pclk`` and gives ``front_clock``, ``bank_clock[7:0]`` and
+``output_clock``. The clock input of each unit is listed below. A unit with
+two clock inputs keeps the registers named in the table on ``pclk``.
+
+.. table:: Clock inputs
+
+   ==================  ====================================  ==========================================
+   Unit                Clock inputs                          On ``pclk``
+   ==================  ====================================  ==========================================
+   ``reset_ctrl``      ``pclk``                              all
+   ``spi_sync``        ``spi_clock``, ``pclk``               pclk side
+   ``regs``            ``pclk``                              all
+   ``mbist_ctrl``      ``pclk``                              all
+   ``clock_groups``    ``pclk``                              enable registers
+   ``pix_rx``          ``pclk``, ``front_clock``             input register
+   ``cal_port``        ``clock`` = ``front_clock``           none (``sram_cal`` on the same clock)
+   ``cal_lane`` x2     ``clock`` = ``front_clock``           none
+   ``nbr_window``      ``clock`` = ``front_clock``           none
+   ``clu_event``       ``clock`` = ``front_clock``           none
+   ``bin_map``         ``clock`` = ``front_clock``           none
+   ``hist_array``      ``pclk``, ``bank_clock[7:0]``         SPI and dump read slots, clear pacing
+   ``hist_queue`` k    ``clock`` = ``bank_clock[k]``         none
+   ``hist_bank`` k     ``clock`` = ``bank_clock[k]``         none (``sram_bank`` on the same clock)
+   ``out_stream``      ``clock`` = ``output_clock``          none
+   ==================  ====================================  ==========================================
+
+Every unit on a group clock has a ``clock_due`` output, high in each cycle in
+which one of its registers changes at the next edge or its macro is
+accessed. The signals that feed the enables are listed below. Each is
+registered in ``clock_groups``, so a term seen in cycle t opens the group's
+gate for the edge that ends cycle t + 1.
+
+.. table:: Enable inputs of clock_groups
+
+   =======================  =====  ==============================  ============================================
+   Signal                   Width  From                            Meaning
+   =======================  =====  ==============================  ============================================
+   ``front_due``            7      pix_rx, cal_port, both lanes,   ``clock_due`` of each front unit
+                                   nbr_window, clu_event, bin_map
+   ``pix_valid``            1      pin                             pair in the input register next cycle
+   ``cal_request_next``     1      regs                            ``cal_request`` next cycle
+   ``bank_due``             8      hist_array                      ``clock_due`` of hist_queue k or hist_bank k
+   ``slot_pending``         8      hist_array                      SPI or dump read offered to or held for bank k
+   ``event_found``          1      clu_event                       event, with ``event_pixel`` giving its bank
+   ``hist_request_next``    1      regs                            ``hist_request`` next cycle, bank from
+                                                                   ``hist_pixel``
+   ``dump_request_next``    1      out_stream                      ``dump_request`` next cycle, bank from
+                                                                   ``dump_pixel``
+   ``clear_start_next``     1      regs                            ``clear_start`` next cycle
+   ``output_due``           1      out_stream                      ``clock_due`` of out_stream
+   ``list_enable``          1      regs                            list mode, with ``request_valid`` for a
+                                                                   CONTROL write in the same cycle
+   ``dump_start_next``      1      regs                            ``dump_start`` next cycle
+   ``mbist_start``          1      regs                            wakes every group for the fail-flag clear
+   ``bist_enable``          9      mbist_ctrl                      macro n under test
+   =======================  =====  ==============================  ============================================

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module bin_map (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        dp_rst_n,
 
     input  logic [14:0] bin_base,
@@ -24,7 +24,9 @@ module bin_map (
     output logic [25:0] event_record,
 
     output logic [31:0] event_count,
-    output logic [31:0] below_base
+    output logic [31:0] below_base,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -59,7 +61,7 @@ module bin_map (
 
     assign binned = event_found && !below;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             update_valid <= 1'b0;
             event_valid  <= 1'b0;
@@ -69,7 +71,7 @@ module bin_map (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             update_bank <= '0;
             update_word <= '0;
@@ -81,7 +83,7 @@ module bin_map (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             event_record <= '0;
         end else if (event_found) begin
@@ -93,7 +95,7 @@ module bin_map (
     // Counters
     // ------------------------------------------------------------------
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             event_count <= '0;
         end else if (event_found) begin
@@ -101,12 +103,18 @@ module bin_map (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             below_base <= '0;
         end else if (event_found && below && (below_base != 32'hFFFF_FFFF)) begin
             below_base <= below_base + 32'd1;
         end
     end
+
+    // ------------------------------------------------------------------
+    // Front clock demand
+    // ------------------------------------------------------------------
+
+    assign clock_due = event_found || update_valid || event_valid;
 
 endmodule

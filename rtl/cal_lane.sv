@@ -4,17 +4,20 @@
 // ----------------------------------------------------------------------
 
 module cal_lane (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        dp_rst_n,
 
     input  logic        in_valid,
+    input  logic        in_empty,
     input  logic [8:0]  in_pair,
     input  logic [13:0] in_raw,
     input  logic [31:0] in_entry,
 
     output logic        out_valid,
     output logic [8:0]  out_pair,
-    output logic [13:0] out_energy
+    output logic [13:0] out_energy,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -32,12 +35,13 @@ module cal_lane (
     assign difference      = {1'b0, in_raw} - {3'b000, entry_offset};
 
     logic        offset_valid;
+    logic        offset_empty;
     logic [8:0]  offset_pair;
     logic [13:0] offset_level;
     logic [11:0] offset_gain;
     logic [7:0]  offset_threshold;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             offset_valid <= 1'b0;
         end else begin
@@ -45,14 +49,22 @@ module cal_lane (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            offset_pair      <= '0;
+            offset_empty <= 1'b0;
+            offset_pair  <= '0;
+        end else if (in_valid) begin
+            offset_empty <= in_empty;
+            offset_pair  <= in_pair;
+        end
+    end
+
+    always_ff @(posedge clock or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
             offset_level     <= '0;
             offset_gain      <= '0;
             offset_threshold <= '0;
-        end else if (in_valid) begin
-            offset_pair      <= in_pair;
+        end else if (in_valid && !in_empty) begin
             offset_level     <= difference[14] ? 14'd0 : difference[13:0];
             offset_gain      <= entry_gain;
             offset_threshold <= entry_threshold;
@@ -66,12 +78,13 @@ module cal_lane (
     // The 14 x 12 multiply is split on gain bit 6 so that each stage
     // holds a 14 x 6 array or a single add.
     logic        partial_valid;
+    logic        partial_empty;
     logic [8:0]  partial_pair;
     logic [19:0] partial_low;
     logic [19:0] partial_high;
     logic [7:0]  partial_threshold;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             partial_valid <= 1'b0;
         end else begin
@@ -79,14 +92,22 @@ module cal_lane (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            partial_pair      <= '0;
+            partial_empty <= 1'b0;
+            partial_pair  <= '0;
+        end else if (offset_valid) begin
+            partial_empty <= offset_empty;
+            partial_pair  <= offset_pair;
+        end
+    end
+
+    always_ff @(posedge clock or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
             partial_low       <= '0;
             partial_high      <= '0;
             partial_threshold <= '0;
-        end else if (offset_valid) begin
-            partial_pair      <= offset_pair;
+        end else if (offset_valid && !offset_empty) begin
             partial_low       <= offset_level * offset_gain[5:0];
             partial_high      <= offset_level * offset_gain[11:6];
             partial_threshold <= offset_threshold;
@@ -98,11 +119,12 @@ module cal_lane (
     // ------------------------------------------------------------------
 
     logic        scaled_valid;
+    logic        scaled_empty;
     logic [8:0]  scaled_pair;
     logic [15:0] scaled_level;
     logic [7:0]  scaled_threshold;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             scaled_valid <= 1'b0;
         end else begin
@@ -110,13 +132,21 @@ module cal_lane (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
-            scaled_pair      <= '0;
+            scaled_empty <= 1'b0;
+            scaled_pair  <= '0;
+        end else if (partial_valid) begin
+            scaled_empty <= partial_empty;
+            scaled_pair  <= partial_pair;
+        end
+    end
+
+    always_ff @(posedge clock or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
             scaled_level     <= '0;
             scaled_threshold <= '0;
-        end else if (partial_valid) begin
-            scaled_pair      <= partial_pair;
+        end else if (partial_valid && !partial_empty) begin
             scaled_level     <= 16'(({6'd0, partial_low} + {partial_high, 6'd0}) >> 10);
             scaled_threshold <= partial_threshold;
         end
@@ -132,7 +162,7 @@ module cal_lane (
     assign clamped = (scaled_level[15:14] != 2'b00) ? 14'h3FFF : scaled_level[13:0];
     assign hit     = (clamped != 14'd0) && (clamped >= {6'd0, scaled_threshold});
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             out_valid <= 1'b0;
         end else begin
@@ -140,14 +170,20 @@ module cal_lane (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             out_pair   <= '0;
             out_energy <= '0;
         end else if (scaled_valid) begin
             out_pair   <= scaled_pair;
-            out_energy <= hit ? clamped : 14'd0;
+            out_energy <= (hit && !scaled_empty) ? clamped : 14'd0;
         end
     end
+
+    // ------------------------------------------------------------------
+    // Front clock demand
+    // ------------------------------------------------------------------
+
+    assign clock_due = in_valid || offset_valid || partial_valid || scaled_valid || out_valid;
 
 endmodule

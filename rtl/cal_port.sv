@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module cal_port (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        rst_n,
 
     input  logic        mbist_busy,
@@ -31,7 +31,9 @@ module cal_port (
     input  logic        bist_check,
     input  logic        bist_expect,
     input  logic        bist_clear,
-    output logic        bist_fail
+    output logic        bist_fail,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -60,7 +62,7 @@ module cal_port (
 
     assign cal_pending = write_pending;
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pending <= 1'b0;
         end else if (write_accept || write_landed) begin
@@ -68,7 +70,7 @@ module cal_port (
         end
     end
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             write_pixel <= '0;
             write_data  <= '0;
@@ -78,7 +80,7 @@ module cal_port (
         end
     end
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             read_pending <= 1'b0;
         end else if (read_accept || read_served) begin
@@ -86,7 +88,7 @@ module cal_port (
         end
     end
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             read_pixel <= '0;
         end else if (read_accept) begin
@@ -103,6 +105,8 @@ module cal_port (
     logic        read_enable;
     logic [8:0]  address;
     logic [63:0] bit_mask;
+
+    logic memory_due;
 
     logic write_hits_lane;
     logic read_hits_lane;
@@ -145,7 +149,7 @@ module cal_port (
     assign bit_mask = write_pixel[0] ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
 
     sram_cal u_sram_cal (
-        .pclk               (pclk),
+        .clock              (clock),
         .rst_n              (rst_n),
         .memory_enable      (memory_enable),
         .write_enable       (write_enable),
@@ -159,7 +163,8 @@ module cal_port (
         .bist_write         (bist_write),
         .bist_read          (bist_read),
         .bist_address       (bist_address),
-        .bist_data          (bist_data)
+        .bist_data          (bist_data),
+        .clock_due          (memory_due)
     );
 
     // ------------------------------------------------------------------
@@ -175,7 +180,7 @@ module cal_port (
     logic memory_done;
     logic memory_half;
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             write_done   <= 1'b0;
             refuse_done  <= 1'b0;
@@ -191,7 +196,7 @@ module cal_port (
         end
     end
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             memory_half <= 1'b0;
         end else if (read_served) begin
@@ -216,7 +221,7 @@ module cal_port (
     // Self-test compare
     // ------------------------------------------------------------------
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             bist_fail <= 1'b0;
         end else if (bist_clear) begin
@@ -227,10 +232,26 @@ module cal_port (
     end
 
     // ------------------------------------------------------------------
+    // Front clock demand
+    // ------------------------------------------------------------------
+
+    assign clock_due = cal_request
+                    || write_pending
+                    || read_pending
+                    || write_done
+                    || refuse_done
+                    || pending_done
+                    || memory_wait
+                    || memory_done
+                    || memory_due
+                    || bist_clear
+                    || bist_check;
+
+    // ------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------
 
-    always @(posedge pclk or negedge rst_n) begin
+    always @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
             assert (!(mbist_busy && memory_enable));

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module clu_event (
-    input  logic                  pclk,
+    input  logic                  clock,
     input  logic                  dp_rst_n,
 
     input  logic                  window_valid,
@@ -14,7 +14,9 @@ module clu_event (
     output logic                  event_found,
     output logic [9:0]            event_pixel,
     output logic [14:0]           event_energy,
-    output logic                  event_shared
+    output logic                  event_shared,
+
+    output logic                  clock_due
 );
 
     // ------------------------------------------------------------------
@@ -104,7 +106,7 @@ module clu_event (
     logic             test_odd_shared;
     logic [3:0][15:0] test_column_sum;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             test_valid <= 1'b0;
         end else begin
@@ -112,7 +114,7 @@ module clu_event (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             test_centre       <= '0;
             test_even_maximum <= 1'b0;
@@ -144,7 +146,7 @@ module clu_event (
     assign chosen_sum = test_odd_maximum ? odd_sum : even_sum;
     assign saturated  = (chosen_sum[17:15] != 3'b000) ? 15'h7FFF : chosen_sum[14:0];
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             event_found <= 1'b0;
         end else begin
@@ -152,7 +154,7 @@ module clu_event (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             event_pixel  <= '0;
             event_energy <= '0;
@@ -165,10 +167,16 @@ module clu_event (
     end
 
     // ------------------------------------------------------------------
+    // Front clock demand
+    // ------------------------------------------------------------------
+
+    assign clock_due = window_valid || test_valid || event_found;
+
+    // ------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------
 
-    always @(posedge pclk or negedge dp_rst_n) begin
+    always @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
         end else begin
             assert (!(window_valid && even_maximum && odd_maximum));

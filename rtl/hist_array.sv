@@ -7,6 +7,7 @@ module hist_array #(
     parameter int QUEUE_DEPTH = 8
 ) (
     input  logic             pclk,
+    input  logic [7:0]       bank_clock,
     input  logic             rst_n,
     input  logic             dp_rst_n,
 
@@ -42,7 +43,10 @@ module hist_array #(
     input  logic [7:0]       bist_check,
     input  logic             bist_expect,
     input  logic             bist_clear,
-    output logic [7:0]       bist_fail
+    output logic [7:0]       bist_fail,
+
+    output logic [7:0]       bank_due,
+    output logic [7:0]       slot_pending
 );
 
     // ------------------------------------------------------------------
@@ -65,11 +69,15 @@ module hist_array #(
     logic [7:0][63:0] read_data;
     logic [7:0][15:0] read_count;
     logic [7:0]       clear_active;
+    logic [7:0]       queue_due;
+    logic [7:0]       engine_due;
 
     // ------------------------------------------------------------------
     // SPI read slot
     // ------------------------------------------------------------------
 
+    // The read slots and the clear pacing are shared by all banks, so
+    // they stay on pclk and only the banks sit behind their group gates.
     // The request is offered to its bank in the cycle it arrives, which
     // keeps the read within four cycles. It is held only while the bank
     // is writing.
@@ -222,7 +230,7 @@ module hist_array #(
         hist_queue #(
             .QUEUE_DEPTH (QUEUE_DEPTH)
         ) u_queue (
-            .pclk       (pclk),
+            .clock      (bank_clock[n]),
             .dp_rst_n   (dp_rst_n),
             .push       (queue_push[n]),
             .push_word  (update_word),
@@ -231,11 +239,12 @@ module hist_array #(
             .head_valid (queue_valid[n]),
             .head_word  (queue_word[n]),
             .head_lane  (queue_lane[n]),
-            .drop_count (drop_count[n])
+            .drop_count (drop_count[n]),
+            .clock_due  (queue_due[n])
         );
 
         hist_bank u_bank_engine (
-            .pclk               (pclk),
+            .clock              (bank_clock[n]),
             .rst_n              (rst_n),
             .dp_rst_n           (dp_rst_n),
             .queue_valid        (queue_valid[n]),
@@ -266,8 +275,18 @@ module hist_array #(
             .bist_check         (bist_check[n]),
             .bist_expect        (bist_expect),
             .bist_clear         (bist_clear),
-            .bist_fail          (bist_fail[n])
+            .bist_fail          (bist_fail[n]),
+            .clock_due          (engine_due[n])
         );
+
+        // A read slot offered to bank n in this cycle, or held for it,
+        // may be taken in the next.
+        assign slot_pending[n] = spi_read_valid[n]
+                              || dump_read_valid[n]
+                              || (dump_request && (dump_request_bank == 3'(n)))
+                              || ((dump_waiting == 2'd2) && (dump_held_bank[1] == 3'(n)));
+
+        assign bank_due[n] = queue_due[n] || engine_due[n];
 
     end
 

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module hist_bank (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        rst_n,
     input  logic        dp_rst_n,
 
@@ -41,7 +41,9 @@ module hist_bank (
     input  logic        bist_check,
     input  logic        bist_expect,
     input  logic        bist_clear,
-    output logic        bist_fail
+    output logic        bist_fail,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -112,7 +114,7 @@ module hist_bank (
     assign issue_any = queue_pop || spi_read_accept || dump_read_accept;
     assign fetch_any = fetch_update || fetch_spi || fetch_dump;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             fetch_update <= 1'b0;
             fetch_spi    <= 1'b0;
@@ -124,7 +126,7 @@ module hist_bank (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             fetch_word <= 10'd0;
         end else if (queue_pop) begin
@@ -132,7 +134,7 @@ module hist_bank (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             fetch_lane <= 2'd0;
         end else if (queue_pop || spi_read_accept) begin
@@ -155,7 +157,7 @@ module hist_bank (
 
     assign modify_any = modify_update || modify_spi || modify_dump;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             modify_update <= 1'b0;
             modify_spi    <= 1'b0;
@@ -167,7 +169,7 @@ module hist_bank (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             modify_word    <= 10'd0;
             modify_forward <= 1'b0;
@@ -177,7 +179,7 @@ module hist_bank (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             modify_lane <= 2'd0;
         end else if (fetch_update || fetch_spi) begin
@@ -210,7 +212,7 @@ module hist_bank (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             forward_count <= 16'd0;
         end else if (modify_update) begin
@@ -226,6 +228,7 @@ module hist_bank (
     logic       read_enable;
     logic       memory_enable;
     logic [9:0] address;
+    logic       memory_due;
 
     assign write_enable  = (write_due && !mbist_busy) || clear_issue;
     assign read_enable   = queue_pop || ((spi_read_accept || dump_read_accept) && !mbist_busy);
@@ -246,7 +249,7 @@ module hist_bank (
     end
 
     sram_bank u_bank (
-        .pclk               (pclk),
+        .clock              (clock),
         .rst_n              (rst_n),
         .memory_enable      (memory_enable),
         .write_enable       (write_enable),
@@ -260,7 +263,8 @@ module hist_bank (
         .bist_write         (bist_write),
         .bist_read          (bist_read),
         .bist_address       (bist_address),
-        .bist_data          (bist_data)
+        .bist_data          (bist_data),
+        .clock_due          (memory_due)
     );
 
     // ------------------------------------------------------------------
@@ -271,7 +275,7 @@ module hist_bank (
 
     assign clear_last = clear_issue && (clear_word == 10'd1023);
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             clear_active <= 1'b0;
         end else if ((clear_start && !clear_active) || clear_last) begin
@@ -279,7 +283,7 @@ module hist_bank (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             clear_word <= 10'd0;
         end else if (clear_start && !clear_active) begin
@@ -291,7 +295,7 @@ module hist_bank (
 
     // A tick that finds the previous word still waiting is absorbed, so
     // a bank held up by reads finishes later but still clears every word.
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             clear_pending <= 1'b0;
         end else if (clear_start && !clear_active) begin
@@ -307,7 +311,7 @@ module hist_bank (
     // Self-test compare
     // ------------------------------------------------------------------
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             bist_fail <= 1'b0;
         end else if (bist_clear) begin
@@ -318,10 +322,23 @@ module hist_bank (
     end
 
     // ------------------------------------------------------------------
+    // Bank clock demand
+    // ------------------------------------------------------------------
+
+    assign clock_due = issue_any
+                    || fetch_any
+                    || modify_any
+                    || clear_start
+                    || clear_active
+                    || memory_due
+                    || bist_clear
+                    || bist_check;
+
+    // ------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------
 
-    always @(posedge pclk or negedge dp_rst_n) begin
+    always @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
         end else begin
             assert (!(mbist_busy && memory_enable));

@@ -6,7 +6,7 @@
 module hist_queue #(
     parameter int QUEUE_DEPTH = 8
 ) (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        dp_rst_n,
 
     input  logic        push,
@@ -18,7 +18,9 @@ module hist_queue #(
     output logic [9:0]  head_word,
     output logic [1:0]  head_lane,
 
-    output logic [15:0] drop_count
+    output logic [15:0] drop_count,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -38,7 +40,7 @@ module hist_queue #(
     assign accept     = push && !full;
     assign head_valid = (fill != 5'd0);
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             write_pointer <= 4'd0;
         end else if (accept) begin
@@ -46,7 +48,7 @@ module hist_queue #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             read_pointer <= 4'd0;
         end else if (pop) begin
@@ -54,7 +56,7 @@ module hist_queue #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             fill <= 5'd0;
         end else if (accept != pop) begin
@@ -70,7 +72,7 @@ module hist_queue #(
     logic [1:0] entry_lane [QUEUE_DEPTH];
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : entry
-        always_ff @(posedge pclk or negedge dp_rst_n) begin
+        always_ff @(posedge clock or negedge dp_rst_n) begin
             if (!dp_rst_n) begin
                 entry_word[i] <= 10'd0;
                 entry_lane[i] <= 2'd0;
@@ -96,7 +98,7 @@ module hist_queue #(
     // Drop counter
     // ------------------------------------------------------------------
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             drop_count <= 16'd0;
         end else if (push && full && (drop_count != 16'hFFFF)) begin
@@ -105,10 +107,18 @@ module hist_queue #(
     end
 
     // ------------------------------------------------------------------
+    // Bank clock demand
+    // ------------------------------------------------------------------
+
+    // A queue that is not empty asks for the clock even while MBIST holds
+    // its head, so that the first pop after the test gets its edge.
+    assign clock_due = push || head_valid;
+
+    // ------------------------------------------------------------------
     // Checks
     // ------------------------------------------------------------------
 
-    always @(posedge pclk or negedge dp_rst_n) begin
+    always @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
         end else begin
             assert (!pop || head_valid);

@@ -153,11 +153,14 @@ module keta_core #(
     wire             list_enable;
     wire [14:0]      bin_base;
     wire [3:0]       bin_shift;
+    wire [13:0]      raw_floor;
     wire             dump_start;
     wire             dump_busy;
     wire             clear_start;
     wire             clear_busy;
     wire             mbist_start;
+    wire             dump_start_next;
+    wire             clear_start_next;
     wire             mbist_busy;
     wire [8:0]       mbist_result;
     wire [31:0]      frame_count;
@@ -171,6 +174,7 @@ module keta_core #(
     wire             cal_pending;
 
     wire             cal_request;
+    wire             cal_request_next;
     wire             cal_write;
     wire [9:0]       cal_pixel;
     wire [31:0]      cal_write_data;
@@ -178,59 +182,65 @@ module keta_core #(
     wire             cal_refused;
     wire [31:0]      cal_read_data;
     wire             hist_request;
+    wire             hist_request_next;
     wire [9:0]       hist_pixel;
     wire [4:0]       hist_bin;
     wire             hist_done;
     wire [15:0]      hist_count;
 
     regs u_regs (
-        .pclk             (pclk),
-        .rst_n            (rst_n),
-        .request_valid    (request_valid),
-        .request_write    (request_write),
-        .request_space    (request_space),
-        .request_reserved (request_reserved),
-        .request_address  (request_address),
-        .request_data     (request_data),
-        .response_valid   (response_valid),
-        .response_data    (response_data),
-        .error_flag       (error_flag),
-        .enable           (enable),
-        .list_enable      (list_enable),
-        .bin_base         (bin_base),
-        .bin_shift        (bin_shift),
-        .soft_reset       (soft_reset),
-        .dump_start       (dump_start),
-        .clear_start      (clear_start),
-        .mbist_start      (mbist_start),
-        .dp_reset_active  (dp_reset_active),
-        .dump_busy        (dump_busy),
-        .clear_busy       (clear_busy),
-        .mbist_busy       (mbist_busy),
-        .mbist_done       (mbist_done),
-        .mbist_fail       (mbist_fail),
-        .mbist_result     (mbist_result),
-        .frame_count      (frame_count),
-        .short_frames     (short_frames),
-        .long_frames      (long_frames),
-        .in_frame         (in_frame),
-        .event_count      (event_count),
-        .below_base       (below_base),
-        .list_drops       (list_drops),
-        .drop_count       (drop_count),
-        .cal_pending      (cal_pending),
-        .cal_request      (cal_request),
-        .cal_write        (cal_write),
-        .cal_pixel        (cal_pixel),
-        .cal_write_data   (cal_write_data),
-        .cal_done         (cal_done),
-        .cal_refused      (cal_refused),
-        .cal_read_data    (cal_read_data),
-        .hist_request     (hist_request),
-        .hist_pixel       (hist_pixel),
-        .hist_bin         (hist_bin),
-        .hist_done        (hist_done),
-        .hist_count       (hist_count)
+        .pclk              (pclk),
+        .rst_n             (rst_n),
+        .request_valid     (request_valid),
+        .request_write     (request_write),
+        .request_space     (request_space),
+        .request_reserved  (request_reserved),
+        .request_address   (request_address),
+        .request_data      (request_data),
+        .response_valid    (response_valid),
+        .response_data     (response_data),
+        .error_flag        (error_flag),
+        .enable            (enable),
+        .list_enable       (list_enable),
+        .bin_base          (bin_base),
+        .bin_shift         (bin_shift),
+        .raw_floor         (raw_floor),
+        .soft_reset        (soft_reset),
+        .dump_start        (dump_start),
+        .clear_start       (clear_start),
+        .mbist_start       (mbist_start),
+        .dump_start_next   (dump_start_next),
+        .clear_start_next  (clear_start_next),
+        .dp_reset_active   (dp_reset_active),
+        .dump_busy         (dump_busy),
+        .clear_busy        (clear_busy),
+        .mbist_busy        (mbist_busy),
+        .mbist_done        (mbist_done),
+        .mbist_fail        (mbist_fail),
+        .mbist_result      (mbist_result),
+        .frame_count       (frame_count),
+        .short_frames      (short_frames),
+        .long_frames       (long_frames),
+        .in_frame          (in_frame),
+        .event_count       (event_count),
+        .below_base        (below_base),
+        .list_drops        (list_drops),
+        .drop_count        (drop_count),
+        .cal_pending       (cal_pending),
+        .cal_request       (cal_request),
+        .cal_request_next  (cal_request_next),
+        .cal_write         (cal_write),
+        .cal_pixel         (cal_pixel),
+        .cal_write_data    (cal_write_data),
+        .cal_done          (cal_done),
+        .cal_refused       (cal_refused),
+        .cal_read_data     (cal_read_data),
+        .hist_request      (hist_request),
+        .hist_request_next (hist_request_next),
+        .hist_pixel        (hist_pixel),
+        .hist_bin          (hist_bin),
+        .hist_done         (hist_done),
+        .hist_count        (hist_count)
     );
 
     // ------------------------------------------------------------------
@@ -269,6 +279,49 @@ module keta_core #(
     );
 
     // ------------------------------------------------------------------
+    // Clock groups
+    // ------------------------------------------------------------------
+
+    wire        front_clock;
+    wire [7:0]  bank_clock;
+    wire        output_clock;
+    wire [6:0]  front_due;
+    wire [7:0]  bank_due;
+    wire [7:0]  slot_pending;
+    wire        output_due;
+    wire        event_found;
+    wire [9:0]  event_pixel;
+    wire        dump_request_next;
+    wire [9:0]  dump_pixel;
+
+    clock_groups u_clock_groups (
+        .pclk              (pclk),
+        .rst_n             (rst_n),
+        .test_mode         (test_mode),
+        .pix_valid         (pix_valid),
+        .front_due         (front_due),
+        .cal_request_next  (cal_request_next),
+        .bank_due          (bank_due),
+        .slot_pending      (slot_pending),
+        .event_found       (event_found),
+        .event_pixel       (event_pixel),
+        .hist_request_next (hist_request_next),
+        .hist_pixel        (hist_pixel),
+        .dump_request_next (dump_request_next),
+        .dump_pixel        (dump_pixel),
+        .clear_start_next  (clear_start_next),
+        .output_due        (output_due),
+        .list_enable       (list_enable),
+        .request_valid     (request_valid),
+        .dump_start_next   (dump_start_next),
+        .mbist_start       (mbist_start),
+        .bist_enable       (bist_enable),
+        .front_clock       (front_clock),
+        .bank_clock        (bank_clock),
+        .output_clock      (output_clock)
+    );
+
+    // ------------------------------------------------------------------
     // Pixel input and calibration
     // ------------------------------------------------------------------
 
@@ -276,12 +329,14 @@ module keta_core #(
     wire [8:0]  lane_pair;
     wire [63:0] lane_word;
     wire        pair_valid;
+    wire        pair_empty;
     wire [8:0]  pair_index;
     wire [13:0] pair_even;
     wire [13:0] pair_odd;
 
     pix_rx u_pix_rx (
         .pclk         (pclk),
+        .front_clock  (front_clock),
         .dp_rst_n     (dp_rst_n),
         .pix_valid    (pix_valid),
         .pix_sof      (pix_sof),
@@ -289,20 +344,23 @@ module keta_core #(
         .pix_b        (pix_b),
         .enable       (enable),
         .mbist_busy   (mbist_busy),
+        .raw_floor    (raw_floor),
         .lane_read    (lane_read),
         .lane_pair    (lane_pair),
         .pair_valid   (pair_valid),
+        .pair_empty   (pair_empty),
         .pair_index   (pair_index),
         .pair_even    (pair_even),
         .pair_odd     (pair_odd),
         .frame_count  (frame_count),
         .short_frames (short_frames),
         .long_frames  (long_frames),
-        .in_frame     (in_frame)
+        .in_frame     (in_frame),
+        .clock_due    (front_due[0])
     );
 
     cal_port u_cal_port (
-        .pclk               (pclk),
+        .clock              (front_clock),
         .rst_n              (rst_n),
         .mbist_busy         (mbist_busy),
         .lane_read          (lane_read),
@@ -325,7 +383,8 @@ module keta_core #(
         .bist_check         (bist_check[0]),
         .bist_expect        (bist_expect),
         .bist_clear         (bist_clear),
-        .bist_fail          (bist_fail[0])
+        .bist_fail          (bist_fail[0]),
+        .clock_due          (front_due[1])
     );
 
     // ------------------------------------------------------------------
@@ -340,27 +399,31 @@ module keta_core #(
     wire [13:0] odd_energy;
 
     cal_lane u_lane_even (
-        .pclk       (pclk),
+        .clock      (front_clock),
         .dp_rst_n   (dp_rst_n),
         .in_valid   (pair_valid),
+        .in_empty   (pair_empty),
         .in_pair    (pair_index),
         .in_raw     (pair_even),
         .in_entry   (lane_word[31:0]),
         .out_valid  (even_valid),
         .out_pair   (even_pair),
-        .out_energy (even_energy)
+        .out_energy (even_energy),
+        .clock_due  (front_due[2])
     );
 
     cal_lane u_lane_odd (
-        .pclk       (pclk),
+        .clock      (front_clock),
         .dp_rst_n   (dp_rst_n),
         .in_valid   (pair_valid),
+        .in_empty   (pair_empty),
         .in_pair    (pair_index),
         .in_raw     (pair_odd),
         .in_entry   (lane_word[63:32]),
         .out_valid  (odd_valid),
         .out_pair   (odd_pair),
-        .out_energy (odd_energy)
+        .out_energy (odd_energy),
+        .clock_due  (front_due[3])
     );
 
     // ------------------------------------------------------------------
@@ -370,13 +433,11 @@ module keta_core #(
     wire                  window_valid;
     wire [8:0]            window_centre;
     wire [2:0][3:0][13:0] window_energy;
-    wire                  event_found;
-    wire [9:0]            event_pixel;
     wire [14:0]           event_energy;
     wire                  event_shared;
 
     nbr_window u_nbr_window (
-        .pclk          (pclk),
+        .clock         (front_clock),
         .dp_rst_n      (dp_rst_n),
         .even_valid    (even_valid),
         .even_pair     (even_pair),
@@ -386,11 +447,12 @@ module keta_core #(
         .odd_energy    (odd_energy),
         .window_valid  (window_valid),
         .window_centre (window_centre),
-        .window_energy (window_energy)
+        .window_energy (window_energy),
+        .clock_due     (front_due[4])
     );
 
     clu_event u_clu_event (
-        .pclk          (pclk),
+        .clock         (front_clock),
         .dp_rst_n      (dp_rst_n),
         .window_valid  (window_valid),
         .window_centre (window_centre),
@@ -398,7 +460,8 @@ module keta_core #(
         .event_found   (event_found),
         .event_pixel   (event_pixel),
         .event_energy  (event_energy),
-        .event_shared  (event_shared)
+        .event_shared  (event_shared),
+        .clock_due     (front_due[5])
     );
 
     wire        update_valid;
@@ -409,7 +472,7 @@ module keta_core #(
     wire [25:0] event_record;
 
     bin_map u_bin_map (
-        .pclk         (pclk),
+        .clock        (front_clock),
         .dp_rst_n     (dp_rst_n),
         .bin_base     (bin_base),
         .bin_shift    (bin_shift),
@@ -424,7 +487,8 @@ module keta_core #(
         .event_valid  (event_valid),
         .event_record (event_record),
         .event_count  (event_count),
-        .below_base   (below_base)
+        .below_base   (below_base),
+        .clock_due    (front_due[6])
     );
 
     // ------------------------------------------------------------------
@@ -432,7 +496,6 @@ module keta_core #(
     // ------------------------------------------------------------------
 
     wire        dump_request;
-    wire [9:0]  dump_pixel;
     wire [2:0]  dump_group;
     wire        dump_done;
     wire [63:0] dump_data;
@@ -441,6 +504,7 @@ module keta_core #(
         .QUEUE_DEPTH (QUEUE_DEPTH)
     ) u_hist_array (
         .pclk               (pclk),
+        .bank_clock         (bank_clock),
         .rst_n              (rst_n),
         .dp_rst_n           (dp_rst_n),
         .update_valid       (update_valid),
@@ -470,25 +534,29 @@ module keta_core #(
         .bist_check         (bist_check[8:1]),
         .bist_expect        (bist_expect),
         .bist_clear         (bist_clear),
-        .bist_fail          (bist_fail[8:1])
+        .bist_fail          (bist_fail[8:1]),
+        .bank_due           (bank_due),
+        .slot_pending       (slot_pending)
     );
 
     out_stream u_out_stream (
-        .pclk         (pclk),
-        .dp_rst_n     (dp_rst_n),
-        .list_enable  (list_enable),
-        .event_valid  (event_valid),
-        .event_record (event_record),
-        .list_drops   (list_drops),
-        .dump_start   (dump_start),
-        .dump_busy    (dump_busy),
-        .dump_request (dump_request),
-        .dump_pixel   (dump_pixel),
-        .dump_group   (dump_group),
-        .dump_done    (dump_done),
-        .dump_data    (dump_data),
-        .out_valid    (out_valid),
-        .out_data     (out_data)
+        .clock             (output_clock),
+        .dp_rst_n          (dp_rst_n),
+        .list_enable       (list_enable),
+        .event_valid       (event_valid),
+        .event_record      (event_record),
+        .list_drops        (list_drops),
+        .dump_start        (dump_start),
+        .dump_busy         (dump_busy),
+        .dump_request      (dump_request),
+        .dump_request_next (dump_request_next),
+        .dump_pixel        (dump_pixel),
+        .dump_group        (dump_group),
+        .dump_done         (dump_done),
+        .dump_data         (dump_data),
+        .out_valid         (out_valid),
+        .out_data          (out_data),
+        .clock_due         (output_due)
     );
 
 endmodule

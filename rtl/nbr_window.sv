@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module nbr_window (
-    input  logic                  pclk,
+    input  logic                  clock,
     input  logic                  dp_rst_n,
 
     input  logic                  even_valid,
@@ -16,7 +16,9 @@ module nbr_window (
 
     output logic                  window_valid,
     output logic [8:0]            window_centre,
-    output logic [2:0][3:0][13:0] window_energy
+    output logic [2:0][3:0][13:0] window_energy,
+
+    output logic                  clock_due
 );
 
     // ------------------------------------------------------------------
@@ -28,7 +30,7 @@ module nbr_window (
     logic [13:0] input_even;
     logic [13:0] input_odd;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             input_valid <= 1'b0;
         end else begin
@@ -36,7 +38,7 @@ module nbr_window (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             input_pair <= '0;
             input_even <= '0;
@@ -58,7 +60,7 @@ module nbr_window (
     logic [15:0][1:0][13:0] newer_row;
 
     for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-        always_ff @(posedge pclk or negedge dp_rst_n) begin
+        always_ff @(posedge clock or negedge dp_rst_n) begin
             if (!dp_rst_n) begin
                 older_row[slot] <= '0;
                 newer_row[slot] <= '0;
@@ -95,7 +97,7 @@ module nbr_window (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             flush_active   <= 1'b0;
             flush_position <= '0;
@@ -109,7 +111,7 @@ module nbr_window (
     // is taken from its own register, loaded one cycle ahead.
     logic [3:0] read_column;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             read_column <= '0;
         end else if (flush_active_next || even_valid) begin
@@ -145,7 +147,7 @@ module nbr_window (
     assign current_column[1] = newer_row[read_column];
     assign current_column[2] = {input_odd, input_even};
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             previous_column <= '0;
             earlier_odd     <= '0;
@@ -188,7 +190,7 @@ module nbr_window (
     // Window register
     // ------------------------------------------------------------------
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             window_valid <= 1'b0;
         end else begin
@@ -196,7 +198,7 @@ module nbr_window (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             window_centre <= '0;
             window_energy <= '0;
@@ -207,10 +209,16 @@ module nbr_window (
     end
 
     // ------------------------------------------------------------------
+    // Front clock demand
+    // ------------------------------------------------------------------
+
+    assign clock_due = even_valid || input_valid || flush_active || window_valid;
+
+    // ------------------------------------------------------------------
     // Lane alignment check
     // ------------------------------------------------------------------
 
-    always @(posedge pclk or negedge dp_rst_n) begin
+    always @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
         end else begin
             assert (odd_valid == even_valid);

@@ -6,7 +6,7 @@
 module out_stream #(
     parameter int LIST_DEPTH = 8
 ) (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        dp_rst_n,
 
     input  logic        list_enable,
@@ -18,13 +18,16 @@ module out_stream #(
     output logic        dump_busy,
 
     output logic        dump_request,
+    output logic        dump_request_next,
     output logic [9:0]  dump_pixel,
     output logic [2:0]  dump_group,
     input  logic        dump_done,
     input  logic [63:0] dump_data,
 
     output logic        out_valid,
-    output logic [25:0] out_data
+    output logic [25:0] out_data,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -66,7 +69,7 @@ module out_stream #(
     assign list_push    = list_offered && (list_fill != LIST_FULL);
     assign list_pop     = list_flowing && (list_fill != 5'd0);
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             list_write_pointer <= 4'd0;
         end else if (list_push) begin
@@ -74,7 +77,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             list_read_pointer <= 4'd0;
         end else if (list_pop) begin
@@ -82,7 +85,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             list_fill <= 5'd0;
         end else if (list_push != list_pop) begin
@@ -91,7 +94,7 @@ module out_stream #(
     end
 
     for (genvar i = 0; i < LIST_DEPTH; i++) begin : list_slot
-        always_ff @(posedge pclk or negedge dp_rst_n) begin
+        always_ff @(posedge clock or negedge dp_rst_n) begin
             if (!dp_rst_n) begin
                 list_entry[i] <= 26'd0;
             end else if (list_push && (list_write_pointer == 4'(i))) begin
@@ -107,7 +110,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             list_drops <= 32'd0;
         end else if (list_offered && (list_fill == LIST_FULL) && (list_drops != 32'hFFFF_FFFF)) begin
@@ -134,10 +137,12 @@ module out_stream #(
                         && ({1'b0, outstanding} + {1'b0, buffer_fill} < 3'd2)
                         && ((request_index[2:0] != 3'd0) || (outstanding == 2'd0));
 
+    assign dump_request_next = request_issue;
+
     assign dump_pixel = request_index[12:3];
     assign dump_group = request_index[2:0];
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             dump_request <= 1'b0;
         end else if (request_issue || dump_request) begin
@@ -145,7 +150,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             request_index <= 14'd0;
         end else if (dump_state == DUMP_IDLE) begin
@@ -157,7 +162,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             outstanding <= 2'd0;
         end else if (request_issue != dump_done) begin
@@ -182,7 +187,7 @@ module out_stream #(
     assign word_count   = buffer_entry[buffer_read_pointer][16 * word_index[1:0] +: 16];
 
     for (genvar i = 0; i < 2; i++) begin : buffer_slot
-        always_ff @(posedge pclk or negedge dp_rst_n) begin
+        always_ff @(posedge clock or negedge dp_rst_n) begin
             if (!dp_rst_n) begin
                 buffer_entry[i] <= 64'd0;
             end else if (dump_done && (buffer_write_pointer == 1'(i))) begin
@@ -191,7 +196,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             buffer_write_pointer <= 1'b0;
         end else if (dump_done) begin
@@ -199,7 +204,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             buffer_read_pointer <= 1'b0;
         end else if (word_release) begin
@@ -207,7 +212,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             buffer_fill <= 2'd0;
         end else if (dump_done != word_release) begin
@@ -215,7 +220,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             word_index <= 15'd0;
         end else if (word_send) begin
@@ -233,7 +238,7 @@ module out_stream #(
     assign header_send = (dump_state == DUMP_DRAIN) && (list_fill == 5'd0);
     assign last_send   = word_send && (word_index == 15'h7FFF);
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             dump_state <= DUMP_IDLE;
         end else begin
@@ -281,7 +286,7 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             out_valid <= 1'b0;
         end else if (send || out_valid) begin
@@ -289,12 +294,25 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             out_data <= 26'd0;
         end else if (send) begin
             out_data <= send_data;
         end
     end
+
+    // ------------------------------------------------------------------
+    // Output clock demand
+    // ------------------------------------------------------------------
+
+    // out_valid asks for the edge that takes a record down again.
+    assign clock_due = list_offered
+                    || (list_fill != 5'd0)
+                    || dump_start
+                    || dump_busy
+                    || dump_done
+                    || (request_index != 14'd0)
+                    || out_valid;
 
 endmodule

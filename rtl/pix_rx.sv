@@ -5,6 +5,7 @@
 
 module pix_rx (
     input  logic        pclk,
+    input  logic        front_clock,
     input  logic        dp_rst_n,
 
     input  logic        pix_valid,
@@ -14,11 +15,13 @@ module pix_rx (
 
     input  logic        enable,
     input  logic        mbist_busy,
+    input  logic [13:0] raw_floor,
 
     output logic        lane_read,
     output logic [8:0]  lane_pair,
 
     output logic        pair_valid,
+    output logic        pair_empty,
     output logic [8:0]  pair_index,
     output logic [13:0] pair_even,
     output logic [13:0] pair_odd,
@@ -26,7 +29,9 @@ module pix_rx (
     output logic [31:0] frame_count,
     output logic [15:0] short_frames,
     output logic [15:0] long_frames,
-    output logic        in_frame
+    output logic        in_frame,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -112,10 +117,16 @@ module pix_rx (
         end
     end
 
-    assign lane_read = pair_taken;
+    // A pair whose two raw heights both lie below the floor is not read
+    // from the calibration macro and reaches the lanes as an empty pair.
+    logic input_empty;
+
+    assign input_empty = (input_even < raw_floor) && (input_odd < raw_floor);
+
+    assign lane_read = pair_taken && !input_empty;
     assign lane_pair = input_sof ? 9'd0 : next_pair;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             frame_state <= FRAME_IDLE;
         end else if (frame_state_next != frame_state) begin
@@ -123,7 +134,7 @@ module pix_rx (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             next_pair <= '0;
         end else if (pair_taken) begin
@@ -135,7 +146,7 @@ module pix_rx (
     // Frame counters
     // ------------------------------------------------------------------
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             frame_count <= '0;
         end else if (last_pair) begin
@@ -143,7 +154,7 @@ module pix_rx (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             short_frames <= '0;
         end else if (frame_cut && (short_frames != 16'hFFFF)) begin
@@ -151,7 +162,7 @@ module pix_rx (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             long_frames <= '0;
         end else if (frame_long && (long_frames != 16'hFFFF)) begin
@@ -167,11 +178,12 @@ module pix_rx (
     // in the macro read register two edges later, so the pair waits two
     // stages to meet it.
     logic        read_valid;
+    logic        read_empty;
     logic [8:0]  read_index;
     logic [13:0] read_even;
     logic [13:0] read_odd;
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             read_valid <= 1'b0;
         end else begin
@@ -179,19 +191,27 @@ module pix_rx (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
+            read_empty <= 1'b0;
             read_index <= '0;
-            read_even  <= '0;
-            read_odd   <= '0;
         end else if (pair_taken) begin
+            read_empty <= input_empty;
             read_index <= lane_pair;
-            read_even  <= input_even;
-            read_odd   <= input_odd;
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            read_even <= '0;
+            read_odd  <= '0;
+        end else if (lane_read) begin
+            read_even <= input_even;
+            read_odd  <= input_odd;
+        end
+    end
+
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             pair_valid <= 1'b0;
         end else begin
@@ -199,16 +219,37 @@ module pix_rx (
         end
     end
 
-    always_ff @(posedge pclk or negedge dp_rst_n) begin
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
+            pair_empty <= 1'b0;
             pair_index <= '0;
-            pair_even  <= '0;
-            pair_odd   <= '0;
         end else if (read_valid) begin
+            pair_empty <= read_empty;
             pair_index <= read_index;
-            pair_even  <= read_even;
-            pair_odd   <= read_odd;
         end
     end
+
+    always_ff @(posedge front_clock or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            pair_even <= '0;
+            pair_odd  <= '0;
+        end else if (read_valid && !read_empty) begin
+            pair_even <= read_even;
+            pair_odd  <= read_odd;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Front clock demand
+    // ------------------------------------------------------------------
+
+    // High in every cycle in which a register on front_clock changes at
+    // the next edge
+    assign clock_due = pair_taken
+                    || read_valid
+                    || pair_valid
+                    || frame_cut
+                    || frame_long
+                    || (frame_state_next != frame_state);
 
 endmodule

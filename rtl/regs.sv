@@ -21,10 +21,13 @@ module regs (
     output logic             list_enable,
     output logic [14:0]      bin_base,
     output logic [3:0]       bin_shift,
+    output logic [13:0]      raw_floor,
     output logic             soft_reset,
     output logic             dump_start,
     output logic             clear_start,
     output logic             mbist_start,
+    output wire              dump_start_next,
+    output wire              clear_start_next,
     input  wire              dp_reset_active,
     input  wire              dump_busy,
     input  wire              clear_busy,
@@ -44,6 +47,7 @@ module regs (
     input  wire              cal_pending,
 
     output logic             cal_request,
+    output wire              cal_request_next,
     output wire              cal_write,
     output wire  [9:0]       cal_pixel,
     output wire  [31:0]      cal_write_data,
@@ -52,6 +56,7 @@ module regs (
     input  wire  [31:0]      cal_read_data,
 
     output logic             hist_request,
+    output wire              hist_request_next,
     output wire  [9:0]       hist_pixel,
     output wire  [4:0]       hist_bin,
     input  wire              hist_done,
@@ -73,6 +78,7 @@ module regs (
     localparam logic [7:0]  NUMBER_BELOW_BASE   = 8'h08;
     localparam logic [7:0]  NUMBER_LIST_DROPS   = 8'h09;
     localparam logic [7:0]  NUMBER_MBIST_RESULT = 8'h0A;
+    localparam logic [7:0]  NUMBER_RAW_FLOOR    = 8'h0B;
     localparam logic [4:0]  NUMBER_DROP_COUNT   = 5'b0_0010;
 
     localparam logic [31:0] CHIP_ID             = 32'h4B53_5001;
@@ -128,9 +134,21 @@ module regs (
         end
     end
 
+    always_ff @(posedge pclk or negedge rst_n) begin
+        if (!rst_n) begin
+            raw_floor <= '0;
+        end else if (register_write && number == NUMBER_RAW_FLOOR) begin
+            raw_floor <= request_data[13:0];
+        end
+    end
+
     // ------------------------------------------------------------------
     // Command pulses
     // ------------------------------------------------------------------
+
+    // The pulses one cycle ahead wake the clock groups that take them
+    assign dump_start_next  = dump_asked && !datapath_blocked;
+    assign clear_start_next = clear_asked && !datapath_blocked;
 
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -140,8 +158,8 @@ module regs (
             mbist_start <= 1'b0;
         end else if (control_write || soft_reset || dump_start || clear_start || mbist_start) begin
             soft_reset  <= soft_accepted;
-            dump_start  <= dump_asked && !datapath_blocked;
-            clear_start <= clear_asked && !datapath_blocked;
+            dump_start  <= dump_start_next;
+            clear_start <= clear_start_next;
             mbist_start <= mbist_accepted;
         end
     end
@@ -179,13 +197,16 @@ module regs (
     assign hist_pixel     = request_address[14:5];
     assign hist_bin       = request_address[4:0];
 
+    assign cal_request_next  = cal_access;
+    assign hist_request_next = hist_access && !dp_reset_active;
+
     always_ff @(posedge pclk or negedge rst_n) begin
         if (!rst_n) begin
             cal_request  <= 1'b0;
             hist_request <= 1'b0;
         end else if (request_valid || cal_request || hist_request) begin
-            cal_request  <= cal_access;
-            hist_request <= hist_access && !dp_reset_active;
+            cal_request  <= cal_request_next;
+            hist_request <= hist_request_next;
         end
     end
 
@@ -232,6 +253,7 @@ module regs (
             NUMBER_BELOW_BASE:   register_value = below_base;
             NUMBER_LIST_DROPS:   register_value = list_drops;
             NUMBER_MBIST_RESULT: register_value = {23'd0, mbist_result};
+            NUMBER_RAW_FLOOR:    register_value = {18'd0, raw_floor};
             default: begin
                 if (number[7:3] == NUMBER_DROP_COUNT) begin
                     register_value = {16'd0, drop_count[number[2:0]]};

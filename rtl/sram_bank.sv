@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module sram_bank (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        rst_n,
 
     input  logic        memory_enable,
@@ -20,7 +20,9 @@ module sram_bank (
     input  logic        bist_write,
     input  logic        bist_read,
     input  logic [9:0]  bist_address,
-    input  logic        bist_data
+    input  logic        bist_data,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -30,7 +32,7 @@ module sram_bank (
     logic [63:0] macro_dout;
 
     RM_IHPSG13_1P_1024x64_c2_bm_bist u_bank (
-        .A_CLK       (pclk),
+        .A_CLK       (clock),
         .A_MEN       (memory_enable),
         .A_WEN       (write_enable),
         .A_REN       (read_enable),
@@ -39,7 +41,7 @@ module sram_bank (
         .A_DLY       (1'b1),
         .A_DOUT      (macro_dout),
         .A_BM        (bit_mask),
-        .A_BIST_CLK  (pclk),
+        .A_BIST_CLK  (clock),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_memory_enable),
         .A_BIST_WEN  (bist_write),
@@ -60,7 +62,7 @@ module sram_bank (
 
     assign read_start = bist_enable ? (bist_memory_enable && bist_read) : (memory_enable && read_enable);
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             read_issued <= 1'b0;
         end else if (read_start || read_issued) begin
@@ -68,7 +70,7 @@ module sram_bank (
         end
     end
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= '0;
         end else if (read_issued) begin
@@ -77,10 +79,17 @@ module sram_bank (
     end
 
     // ------------------------------------------------------------------
+    // Clock demand
+    // ------------------------------------------------------------------
+
+    // A read needs the next edge for its read register as well.
+    assign clock_due = memory_enable || bist_memory_enable || read_issued;
+
+    // ------------------------------------------------------------------
     // Enable checks
     // ------------------------------------------------------------------
 
-    always @(posedge pclk or negedge rst_n) begin
+    always @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
             assert (!memory_enable || read_enable || write_enable);

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------
 
 module sram_cal (
-    input  logic        pclk,
+    input  logic        clock,
     input  logic        rst_n,
 
     input  logic        memory_enable,
@@ -20,7 +20,9 @@ module sram_cal (
     input  logic        bist_write,
     input  logic        bist_read,
     input  logic [8:0]  bist_address,
-    input  logic        bist_data
+    input  logic        bist_data,
+
+    output logic        clock_due
 );
 
     // ------------------------------------------------------------------
@@ -30,7 +32,7 @@ module sram_cal (
     logic [63:0] macro_dout;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_cal (
-        .A_CLK       (pclk),
+        .A_CLK       (clock),
         .A_MEN       (memory_enable),
         .A_WEN       (write_enable),
         .A_REN       (read_enable),
@@ -39,7 +41,7 @@ module sram_cal (
         .A_DLY       (1'b1),
         .A_DOUT      (macro_dout),
         .A_BM        (bit_mask),
-        .A_BIST_CLK  (pclk),
+        .A_BIST_CLK  (clock),
         .A_BIST_EN   (bist_enable),
         .A_BIST_MEN  (bist_memory_enable),
         .A_BIST_WEN  (bist_write),
@@ -57,7 +59,7 @@ module sram_cal (
     // corner, so it goes straight into this register with no logic.
     logic read_issued;
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             read_issued <= 1'b0;
         end else if (bist_enable) begin
@@ -67,7 +69,7 @@ module sram_cal (
         end
     end
 
-    always_ff @(posedge pclk or negedge rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= '0;
         end else if (read_issued) begin
@@ -76,11 +78,18 @@ module sram_cal (
     end
 
     // ------------------------------------------------------------------
+    // Clock demand
+    // ------------------------------------------------------------------
+
+    // A read needs the next edge for its read register as well.
+    assign clock_due = memory_enable || bist_memory_enable || read_issued;
+
+    // ------------------------------------------------------------------
     // Enable checks
     // ------------------------------------------------------------------
 
     // A_MEN only with an access
-    always @(posedge pclk or negedge rst_n) begin
+    always @(posedge clock or negedge rst_n) begin
         if (!rst_n) begin
         end else begin
             assert (!memory_enable || read_enable || write_enable);

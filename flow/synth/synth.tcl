@@ -61,15 +61,25 @@ if {[llength $test_nets] != 1} {
 }
 set test_net [lindex [split [lindex $test_nets 0] /] end]
 
+# The group gates of the RTL keep test_mode, which opens them through
+# shift and capture alike.
+set group_gates 0
 yosys cd $top
 foreach path [tee -q -s result.string select -list t:$gate_cell] {
     set name [join [lrange [split $path /] 1 end] /]
+    if {[string match *u_clock_groups.u_gate_* $name]} {
+        incr group_gates
+        continue
+    }
     connect -port $name $gate_pin $test_net
 }
 yosys cd ..
+if {$group_gates != 10} {
+    error "found $group_gates group gates, expected 10"
+}
 
 set gate_count [llength [tee -q -s result.string select -list t:$gate_cell]]
-puts "Clock gates: $gate_count, test enable on $test_net"
+puts "Clock gates: $gate_count, test enable on $test_net except the $group_gates group gates"
 
 # ----------------------------------------------------------------------
 # Register names
