@@ -732,7 +732,7 @@ the raw height floor are listed below.
    Case                                               Runs
    =================================================  ==============================================================
    each reset alone in mid-traffic                    ``resets`` (chip and datapath resets in mid-frame, shifter
-                                                      reset in mid-write during frames), ``calibration``
+                                                      reset in mid-write during frames)
    an access in the first cycle after each reset      ``resets`` (SPI access at once after each chip reset, a
                                                       transaction 100 ns after ``spi_cs_n`` rises, frames swept
                                                       across the end of the datapath reset), ``idle``, ``spi``
@@ -745,8 +745,9 @@ the raw height floor are listed below.
    each cycle of a transfer between pclk and sck      ``resets`` (chip reset in each step of a write's and a
                                                       pending read's crossing, ``spi_cs_n`` raised in each step of
                                                       a write's crossing)
-   frame, SPI access, calibration, clear, histogram   ``idle`` (each after the groups have gone to sleep)
-   read and dump to sleeping groups
+   every transfer to sleeping groups                  ``idle`` (first pair of a frame, register access,
+                                                      calibration write and read, clear, histogram reads and a
+                                                      dump, each after the groups have gone to sleep)
    single list record, records apart, last dump word  ``idle``, ``shapes``, ``dump``
    each reset while the groups sleep                  ``idle``
    MBIST from idle and reads of sleeping banks        ``mbist``

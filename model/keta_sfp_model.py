@@ -40,6 +40,7 @@ REG_EVENT_COUNT   = 0x07
 REG_BELOW_BASE    = 0x08
 REG_LIST_DROPS    = 0x09
 REG_MBIST_RESULT  = 0x0A
+REG_RAW_FLOOR     = 0x0B
 REG_DROP_COUNT0   = 0x10
 
 ID_VALUE          = 0x4B535001
@@ -51,6 +52,8 @@ CONTROL_DUMP        = 1 << 3
 CONTROL_CLEAR       = 1 << 4
 CONTROL_MBIST       = 1 << 5
 CONTROL_COMMANDS    = CONTROL_SOFT_RESET | CONTROL_DUMP | CONTROL_CLEAR | CONTROL_MBIST
+
+RAW_FLOOR_MASK      = 0x3FFF
 
 ERRORS_CAL_REFUSED  = 1 << 0
 ERRORS_REFUSED      = 1 << 1
@@ -86,6 +89,7 @@ REGISTERS = [
     Register(REG_BELOW_BASE,   "BELOW_BASE",   "RO",  0,        0),
     Register(REG_LIST_DROPS,   "LIST_DROPS",   "RO",  0,        0),
     Register(REG_MBIST_RESULT, "MBIST_RESULT", "RO",  0,        0),
+    Register(REG_RAW_FLOOR,    "RAW_FLOOR",    "RW",  0,        RAW_FLOOR_MASK),
 ] + [
     Register(REG_DROP_COUNT0 + n, f"DROP_COUNT{n}", "RO", 0, 0) for n in range(BANKS)
 ]
@@ -144,8 +148,37 @@ def correct(raw, entry):
     return 0
 
 
-def frame_energies(raws, calibration):
-    return [correct(raws[p], calibration[p]) for p in range(PIXELS)]
+def pair_skipped(raw_even, raw_odd, raw_floor):
+    return raw_even < raw_floor and raw_odd < raw_floor
+
+
+# A skipped pair is not read from the calibration memory, so both of its
+# pixels are no hit whatever their entries hold.
+def frame_energies(raws, calibration, raw_floor=0):
+    energies = [0] * PIXELS
+    for pair in range(PAIRS):
+        even, odd = pair_pixels(pair)
+        if pair_skipped(raws[even], raws[odd], raw_floor):
+            continue
+        energies[even] = correct(raws[even], calibration[even])
+        energies[odd] = correct(raws[odd], calibration[odd])
+    return energies
+
+
+def lowest_hit_raw(entry):
+    """Smallest raw height that the entry turns into a hit, or None."""
+    offset, gain, threshold = cal_fields(entry)
+    if gain == 0:
+        return None
+    level = max(threshold, 1)
+    raw = offset + ((level << 10) + gain - 1) // gain
+    return raw if raw <= RAW_MAX else None
+
+
+def host_raw_floor(entries):
+    """RAW_FLOOR at the lowest raw height that any of the entries can turn into a hit."""
+    raws = [raw for raw in (lowest_hit_raw(entry) for entry in entries) if raw is not None]
+    return min(raws + [RAW_MAX])
 
 # ----------------------------------------------------------------------
 # Events
@@ -250,6 +283,7 @@ class Chip:
     list_drops: int = 0
     drop_count: list = field(default_factory=lambda: [0] * BANKS)
     mbist_result: int = 0
+    raw_floor: int = 0
     records: list = field(default_factory=list)
     cal_pending: bool = False
 
@@ -261,6 +295,7 @@ class Chip:
         self.shift = 0
         self.errors = 0
         self.mbist_result = 0
+        self.raw_floor = 0
         self.cal_pending = False
         self.datapath_reset()
 
@@ -298,6 +333,8 @@ class Chip:
             return self.list_drops
         if number == REG_MBIST_RESULT:
             return self.mbist_result
+        if number == REG_RAW_FLOOR:
+            return self.raw_floor
         if REG_DROP_COUNT0 <= number < REG_DROP_COUNT0 + BANKS:
             return self.drop_count[number - REG_DROP_COUNT0]
         return 0
@@ -314,6 +351,8 @@ class Chip:
             self.shift = (value >> 16) & 0xF
         elif number == REG_ERRORS:
             self.errors &= ~value & 0x7
+        elif number == REG_RAW_FLOOR:
+            self.raw_floor = value & RAW_FLOOR_MASK
 
     def spi_write(self, space, address, data):
         if space == SPACE_REGISTERS:
@@ -365,7 +404,7 @@ class Chip:
         if pairs_sent > PAIRS:
             self.long_frames = saturate(self.long_frames + 1, 0xFFFF)
         self.frame_count = (self.frame_count + 1) & 0xFFFFFFFF
-        events = find_events(frame_energies(raws, self.calibration))
+        events = find_events(frame_energies(raws, self.calibration, self.raw_floor))
         for event in events:
             self.event_count = (self.event_count + 1) & 0xFFFFFFFF
             self.count_event(event)

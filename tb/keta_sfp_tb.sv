@@ -20,6 +20,7 @@ module keta_sfp_tb;
     localparam logic [7:0] REG_EVENT_COUNT  = 8'h07;
     localparam logic [7:0] REG_LIST_DROPS   = 8'h09;
     localparam logic [7:0] REG_MBIST_RESULT = 8'h0A;
+    localparam logic [7:0] REG_RAW_FLOOR    = 8'h0B;
     localparam logic [7:0] REG_DROP_COUNT0  = 8'h10;
 
     localparam logic [31:0] ID_VALUE        = 32'h4B53_5001;
@@ -36,9 +37,13 @@ module keta_sfp_tb;
     localparam int STATUS_CAL_PENDING  = 5;
     localparam int STATUS_IN_FRAME     = 6;
 
+    localparam int ERRORS_REFUSED      = 1;
+
     localparam logic [25:0] DUMP_HEADER  = 26'h3FF_0001;
     localparam int          DUMP_WORDS   = 32768;
     localparam int          CLEAR_CYCLES = 8192;
+    localparam int          SLEEP_CYCLES = 300;
+    localparam int          SWEEP_STEPS  = 12;
 
     localparam logic [31:0] TEST_MODE_VALUE = 32'h0003_0123;
 
@@ -194,6 +199,7 @@ module keta_sfp_tb;
     logic [0:255] spi_out;
     logic [0:255] spi_in;
     int           spi_gap_ns;
+    real          spi_tail_ns;
     int           spi_cut;
     realtime      spi_last_edge;
     int           expect_busy;
@@ -203,6 +209,7 @@ module keta_sfp_tb;
 
     initial begin
         spi_gap_ns    = -1;
+        spi_tail_ns   = -1.0;
         spi_cut       = 0;
         expect_busy   = 0;
         expect_error  = 0;
@@ -219,7 +226,10 @@ module keta_sfp_tb;
             spi_in[i] = spi_miso;
             spi_sck = 1'b1;
             spi_last_edge = $realtime;
-            #25;
+            if (i == bits - 1 && spi_tail_ns >= 0.0)
+                #(spi_tail_ns);
+            else
+                #25;
             spi_sck = 1'b0;
         end
         spi_cs_n = 1'b1;
@@ -440,17 +450,19 @@ module keta_sfp_tb;
     // Words are taken on the falling edge of out_clk, in the middle of the
     // cycle that the rising edge opened.
 
-    logic   monitor_on;
-    int     record_next;
-    int     records_seen;
-    int     records_dropped;
-    int     dump_permits;
-    logic   dump_exact;
-    logic   dump_active;
-    int     dump_index;
-    int     dumps_done;
-    int     hist_pointer;
-    longint dump_sum;
+    logic        monitor_on;
+    int          record_next;
+    int          records_seen;
+    int          records_dropped;
+    int          dump_permits;
+    logic        dump_exact;
+    logic        dump_active;
+    logic        last_was_record;
+    logic [25:0] last_record;
+    int          dump_index;
+    int          dumps_done;
+    int          hist_pointer;
+    longint      dump_sum;
 
     initial begin
         monitor_on      = 1'b0;
@@ -460,6 +472,8 @@ module keta_sfp_tb;
         dump_permits    = 0;
         dump_exact      = 1'b0;
         dump_active     = 1'b0;
+        last_was_record = 1'b0;
+        last_record     = '0;
         dump_index      = 0;
         dumps_done      = 0;
         hist_pointer    = 1;
@@ -526,7 +540,13 @@ module keta_sfp_tb;
         end
     endfunction
 
+    // A record is valid for exactly one out_clk cycle, and no two records
+    // of one pixel with one energy can leave on consecutive cycles.
     always @(negedge out_clk) begin
+        if (monitor_on && out_valid === 1'b1 && !dump_active && last_was_record && out_data == last_record)
+            fail($sformatf("out_valid held for a second cycle on record 0x%07x", out_data));
+        last_was_record = monitor_on && out_valid === 1'b1 && !dump_active && out_data != DUMP_HEADER;
+        last_record = out_data;
         if (monitor_on && out_valid === 1'b1) begin
             if (dump_active) begin
                 take_dump_word(out_data);
@@ -584,8 +604,17 @@ module keta_sfp_tb;
         rst_n = 1'b1;
     endtask
 
+    // rst_n and spi_cs_n are pulsed ahead of the chip reset, so that every
+    // asynchronous reset sees an edge. Flops that start from a random
+    // state and see no edge would keep it in simulation, unlike silicon.
     task automatic power_on();
         #($urandom_range(0, 9999) / 1000.0);
+        rst_n = 1'b1;
+        #1;
+        spi_cs_n = 1'b0;
+        #1;
+        spi_cs_n = 1'b1;
+        #1;
         chip_reset(200.0);
         wait_cycles(4);
         monitor_on = 1'b1;
@@ -667,6 +696,20 @@ module keta_sfp_tb;
         end
     endtask
 
+    // Every step-th entry of the final table
+    task automatic check_hist_sample(input int reads);
+        int          step;
+        logic [47:0] entry;
+        logic [15:0] value;
+        step = int'(final_table[0]) / reads;
+        for (int i = 1; i <= reads; i++) begin
+            entry = final_table[i * step];
+            hist_read(entry[46:37], entry[36:32], value);
+            check_range($sformatf("count of pixel %0d bin %0d", entry[46:37], entry[36:32]),
+                        longint'(value), longint'(entry[31:16]), longint'(entry[15:0]));
+        end
+    endtask
+
     task automatic drain();
         wait_cycles(400);
         finish_records();
@@ -713,7 +756,11 @@ module keta_sfp_tb;
     // Run: idle
     // ------------------------------------------------------------------
 
+    // After the idle window every access, frame and reset finds the clock
+    // groups asleep, because the run idles SLEEP_CYCLES before each.
     task automatic run_idle();
+        logic [31:0] entry;
+        realtime     written;
         power_on();
         reg_write(REG_BIN_CONFIG, setup_table[1]);
         plain_control = setup_table[2];
@@ -722,16 +769,76 @@ module keta_sfp_tb;
         $display("FIGURE idle_start_ns %0d", longint'($realtime));
         wait_cycles(2000);
         $display("FIGURE idle_end_ns %0d", longint'($realtime));
-        check_counters();
+        reg_expect(REG_FRAME_COUNT, 32'd0, "FRAME_COUNT when idle");
+        reg_expect(REG_EVENT_COUNT, 32'd0, "EVENT_COUNT when idle");
         reg_expect(REG_STATUS, 32'd0, "STATUS when idle");
+
+        // Calibration write and read, then a clear
+        wait_cycles(SLEEP_CYCLES);
+        calibrate();
+        wait_cycles(SLEEP_CYCLES);
+        cal_read(cal_table[1][41:32], entry);
+        check_equal("calibration read after idle", entry, cal_table[1][31:0]);
+        wait_cycles(SLEEP_CYCLES);
+        clear_histograms();
+        wait_status_clear(STATUS_CLEAR_BUSY, "clear after idle");
+
+        // First pair of a frame after idle, then a single record
+        wait_cycles(SLEEP_CYCLES);
+        send_frames(0, 0);
+        wait_cycles(SLEEP_CYCLES);
+        send_frames(1, 1);
+        wait_cycles(SLEEP_CYCLES);
+
+        // Datapath reset while asleep, and a frame at once after it
+        reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_SOFT_RESET));
+        written = spi_last_edge;
+        #(written + 250.0 - $realtime);
+        send_frames(2, 2);
+        wait_cycles(SLEEP_CYCLES);
+        reg_expect(REG_FRAME_COUNT, 32'd1, "FRAME_COUNT after a datapath reset while asleep");
+        reg_expect(REG_EVENT_COUNT, 32'd2, "EVENT_COUNT after a datapath reset while asleep");
+
+        // Chip reset while asleep, with an access at once
+        wait_cycles(SLEEP_CYCLES);
+        chip_reset(100.0);
+        reg_expect(REG_ID, ID_VALUE, "ID right after a chip reset while asleep");
+        expect_reset_state("after a chip reset while asleep");
+        reconfigure();
+        send_frames(3, 3);
+        wait_cycles(SLEEP_CYCLES);
+
+        // Shifter reset while asleep, cut writes and an access at once
+        spi_cut = 30;
+        reg_write(REG_BIN_CONFIG, 32'h000F_0BAD);
+        spi_cut = 55;
+        spi_gap_ns = 100;
+        reg_write(REG_BIN_CONFIG, 32'h000F_0BAD);
+        spi_cut = 0;
+        reg_expect(REG_BIN_CONFIG, setup_table[1], "BIN_CONFIG after cut writes while asleep");
+        spi_gap_ns = -1;
+        send_frames(4, 4);
+
+        // Histogram reads and a dump of sleeping banks
+        wait_cycles(SLEEP_CYCLES);
+        check_hist_reads(0);
+        wait_cycles(SLEEP_CYCLES);
+        run_dump();
+        wait_cycles(SLEEP_CYCLES);
+        finish_records();
+        check_counters();
+        reg_expect(REG_STATUS, 32'd0, "STATUS at the end");
     endtask
 
     // ------------------------------------------------------------------
     // Run: partial load and random hits
     // ------------------------------------------------------------------
 
+    // RAW_FLOOR is set as a host sets it, from the calibration loaded
     task automatic run_partial();
         start_chip(1'b1);
+        reg_write(REG_RAW_FLOOR, setup_table[5]);
+        reg_expect(REG_RAW_FLOOR, setup_table[5], "RAW_FLOOR");
         fork
             send_frames(0, last_frame());
             begin
@@ -778,13 +885,24 @@ module keta_sfp_tb;
     // ------------------------------------------------------------------
     // Frame 0 is sent with ENABLE low and must leave no trace.
 
+    // The last two frames are sent with RAW_FLOOR at set-up word 4, then at 0
     task automatic run_shapes();
+        int floor_frame;
+        floor_frame = int'(setup_table[3]);
         start_chip(1'b0);
         send_frames(0, 0);
         wait_cycles(50);
         plain_control = setup_table[2];
         reg_write(REG_CONTROL, plain_control);
-        send_frames(1, last_frame());
+        send_frames(1, floor_frame - 1);
+        wait_cycles(100);
+        reg_write(REG_RAW_FLOOR, setup_table[4]);
+        reg_expect(REG_RAW_FLOOR, setup_table[4], "RAW_FLOOR");
+        send_frames(floor_frame, floor_frame);
+        wait_cycles(100);
+        reg_write(REG_RAW_FLOOR, 32'd0);
+        reg_expect(REG_RAW_FLOOR, 32'd0, "RAW_FLOOR back at 0");
+        send_frames(floor_frame + 1, last_frame());
         drain();
         run_dump();
         check_counters();
@@ -821,6 +939,11 @@ module keta_sfp_tb;
         reg_expect(REG_FRAME_COUNT, 32'd0, "FRAME_COUNT after a write");
         reg_write(REG_ERRORS, 32'h0000_0007);
         reg_expect(REG_ERRORS, 32'd0, "ERRORS after a write of ones");
+        reg_write(REG_RAW_FLOOR, 32'hFFFF_FFFF);
+        reg_expect(REG_RAW_FLOOR, 32'h0000_3FFF, "RAW_FLOOR after all ones");
+        reg_write(REG_RAW_FLOOR, 32'h0000_2A5C);
+        reg_expect(REG_RAW_FLOOR, 32'h0000_2A5C, "RAW_FLOOR");
+        reg_write(REG_RAW_FLOOR, 32'h0000_0000);
 
         // Histogram space write is a bad command
         value = 32'h1234_5678;
@@ -1028,8 +1151,48 @@ module keta_sfp_tb;
         reg_expect(REG_STATUS, 32'd0, "STATUS after the dump");
         reg_expect(REG_CONTROL, plain_control, "CONTROL after the dump");
         check_counters();
-        check_hist_reads(1);
+        check_hist_sample(24);
         $display("dump: %0d records seen, %0d left out", records_seen, records_dropped);
+
+        // Exact dump after the traffic, down to its last word
+        dump_exact = 1'b1;
+        run_dump();
+        wait_cycles(SLEEP_CYCLES);
+        stopped_dump();
+
+        // SOFT_RESET with DUMP while no dump runs refuses the dump
+        reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP) | (32'd1 << CONTROL_SOFT_RESET));
+        wait_cycles(2000);
+        expect_error = -1;
+        reg_expect(REG_ERRORS, 32'd1 << ERRORS_REFUSED, "ERRORS after SOFT_RESET with DUMP");
+        reg_write(REG_ERRORS, 32'd1 << ERRORS_REFUSED);
+        expect_error = 0;
+        reg_expect(REG_STATUS, 32'd0, "STATUS after SOFT_RESET with DUMP");
+        reg_expect(REG_CONTROL, plain_control, "CONTROL after SOFT_RESET with DUMP");
+    endtask
+
+    // A dump that is running ignores DUMP written with SOFT_RESET, so no
+    // error is set, and the datapath reset stops it part way.
+    task automatic stopped_dump();
+        int dumps_before;
+        int words_at_stop;
+        dumps_before = dumps_done;
+        dump_permits = 1;
+        reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP));
+        wait (dump_index > 2000 || dumps_done != dumps_before);
+        reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_DUMP) | (32'd1 << CONTROL_SOFT_RESET));
+        wait_cycles(100);
+        words_at_stop = dump_index;
+        wait_cycles(1000);
+        if (dumps_done != dumps_before || dump_index != words_at_stop || words_at_stop >= DUMP_WORDS)
+            fail($sformatf("dump went on after SOFT_RESET, %0d then %0d words", words_at_stop, dump_index));
+        dump_active = 1'b0;
+        dump_permits = 0;
+        reg_expect(REG_ERRORS, 32'd0, "ERRORS after SOFT_RESET with DUMP during a dump");
+        reg_expect(REG_STATUS, 32'd0, "STATUS after a dump stopped by SOFT_RESET");
+        reg_expect(REG_CONTROL, plain_control, "CONTROL after a dump stopped by SOFT_RESET");
+        reg_expect(REG_FRAME_COUNT, 32'd0, "FRAME_COUNT after SOFT_RESET");
+        $display("dump stopped by SOFT_RESET after %0d words", words_at_stop);
     endtask
 
     // ------------------------------------------------------------------
@@ -1147,6 +1310,7 @@ module keta_sfp_tb;
         reg_expect(REG_FRAME_COUNT, 32'd0, {"FRAME_COUNT ", when});
         reg_expect(REG_EVENT_COUNT, 32'd0, {"EVENT_COUNT ", when});
         reg_expect(REG_ERRORS, 32'd0, {"ERRORS ", when});
+        reg_expect(REG_RAW_FLOOR, 32'd0, {"RAW_FLOOR ", when});
     endtask
 
     task automatic reconfigure();
@@ -1155,8 +1319,15 @@ module keta_sfp_tb;
         reg_write(REG_CONTROL, plain_control);
     endtask
 
+    // Set-up words 5 to 7 are the pairs at which chip resets cut frames 6,
+    // 8 and 10, words 8 and 9 those at which datapath resets cut frames 12
+    // and 14, and word 10 the number of events of the sweep frame 16.
     task automatic run_resets();
         logic [31:0] value;
+        logic [31:0] entry;
+        logic [31:0] frames_seen;
+        logic [31:0] events_seen;
+        int          first_taken;
         realtime     written;
         start_chip(1'b1);
 
@@ -1236,9 +1407,116 @@ module keta_sfp_tb;
             reg_expect(REG_CONTROL, 32'd0, "CONTROL after soft and chip reset together");
             #100;
         end
+
+        // Chip reset in each step of a pending read's crossing
+        $display("resets: pending reads from %0.1f ns", $realtime);
+        for (int k = 0; k < 8; k++) begin
+            spi_cut = 30;
+            cal_read(10'd77, entry);
+            spi_cut = 0;
+            #(7.5 * k);
+            chip_reset(100.0);
+            reg_expect(REG_BIN_CONFIG, 32'd0, $sformatf("BIN_CONFIG after a reset %0.1f ns into a read", 7.5 * k));
+            #100;
+        end
+
+        // spi_cs_n raised in each step of a write's crossing and held high
+        // for its minimum length
+        $display("resets: spi_cs_n steps from %0.1f ns", $realtime);
+        spi_gap_ns = 100;
+        for (int k = 0; k < 12; k++) begin
+            spi_tail_ns = 2.5 * (k + 1);
+            reg_write(REG_BIN_CONFIG, 32'h0000_0300 + k);
+            spi_tail_ns = -1.0;
+            reg_expect(REG_BIN_CONFIG, 32'h0000_0300 + k,
+                       $sformatf("BIN_CONFIG with spi_cs_n raised %0.1f ns after the last edge", 2.5 * (k + 1)));
+        end
         spi_gap_ns = -1;
+        reg_write(REG_BIN_CONFIG, 32'd0);
         expect_reset_state("after the reset steps");
         reconfigure();
+
+        // Chip resets with the row buffers full of hits
+        $display("resets: full windows from %0.1f ns", $realtime);
+        for (int k = 0; k < 3; k++) begin
+            fork
+                send_frames(6 + 2 * k, 6 + 2 * k);
+                begin
+                    wait_pair(6 + 2 * k, int'(setup_table[5 + k]));
+                    chip_reset(100.0);
+                    reg_expect(REG_ID, ID_VALUE, "ID right after a chip reset in mid-frame");
+                end
+            join
+            expect_reset_state("after a chip reset in mid-frame");
+            reconfigure();
+            send_frames(7 + 2 * k, 7 + 2 * k);
+            wait_cycles(100);
+        end
+
+        // Datapath resets with the row buffers full of hits
+        reg_write(REG_RAW_FLOOR, 32'd5);
+        for (int k = 0; k < 2; k++) begin
+            fork
+                send_frames(12 + 2 * k, 12 + 2 * k);
+                begin
+                    wait_pair(12 + 2 * k, int'(setup_table[8 + k]) - 284);
+                    reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_SOFT_RESET));
+                end
+            join
+            reg_expect(REG_RAW_FLOOR, 32'd5, "RAW_FLOOR kept by the datapath reset");
+
+            // Shifter reset in mid-write during the probe frame
+            fork
+                send_frames(13 + 2 * k, 13 + 2 * k);
+                begin
+                    spi_cut = 40;
+                    reg_write(REG_BIN_CONFIG, 32'h000F_0BAD);
+                    spi_cut = 0;
+                    spi_gap_ns = 100;
+                    reg_expect(REG_BIN_CONFIG, setup_table[1], "BIN_CONFIG after a cut write during frames");
+                    spi_gap_ns = -1;
+                end
+            join
+            wait_cycles(100);
+        end
+        reg_write(REG_RAW_FLOOR, 32'd0);
+
+        // A frame at each step of a sweep across the datapath reset's end
+        // is ignored whole while its first pair meets the reset and taken
+        // whole after it.
+        $display("resets: datapath reset sweep from %0.1f ns", $realtime);
+        first_taken = -1;
+        for (int k = 0; k < SWEEP_STEPS; k++) begin
+            spi_gap_ns = 10;
+            reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_SOFT_RESET));
+            spi_gap_ns = -1;
+            written = spi_last_edge;
+            #(written + 120.0 + 15.0 * k - $realtime);
+            send_frames(16, 16);
+            wait_cycles(100);
+            reg_read(REG_FRAME_COUNT, frames_seen);
+            reg_read(REG_EVENT_COUNT, events_seen);
+            if (frames_seen == 32'd1 && events_seen == setup_table[10]) begin
+                if (first_taken < 0)
+                    first_taken = k;
+            end else if (frames_seen == 32'd0 && events_seen == 32'd0) begin
+                if (first_taken >= 0)
+                    fail($sformatf("frame %0.1f ns after the datapath reset write ignored, one at step %0d taken",
+                                   120.0 + 15.0 * k, first_taken));
+            end else begin
+                fail($sformatf("frame %0.1f ns after the datapath reset write gave %0d frames and %0d events",
+                               120.0 + 15.0 * k, frames_seen, events_seen));
+            end
+        end
+        if (first_taken <= 0)
+            fail($sformatf("the datapath reset sweep did not cross the reset's end (first frame taken at step %0d)",
+                           first_taken));
+
+        // The reset starts no earlier than the write's last edge, and a
+        // first pair is sampled at most 15 ns after its step.
+        if (first_taken >= 0 && 120.0 + 15.0 * first_taken + 15.0 <= 160.0)
+            fail("the datapath reset is shorter than 16 cycles");
+        $display("resets: first frame taken %0.1f ns after the datapath reset write", 120.0 + 15.0 * first_taken);
 
         // Datapath reset, then a frame in its first cycles after it
         reg_write(REG_CONTROL, plain_control | (32'd1 << CONTROL_SOFT_RESET));
@@ -1254,12 +1532,31 @@ module keta_sfp_tb;
     // Run: memory self-test
     // ------------------------------------------------------------------
 
+    // Frame 0 leaves counts in every bank and a histogram read of each
+    // leaves a count word in its read-data register, so a compare enabled
+    // out of turn fails. The memories hold no cleared counts yet, so those
+    // reads are not checked. Frame 1 follows the calibration and clear that
+    // the self-test requires after it.
     task automatic run_mbist();
         logic [31:0] value;
+        logic [15:0] count;
         longint      started;
         power_on();
         if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
             fail("mbist_done or mbist_fail not low after reset");
+        reg_write(REG_BIN_CONFIG, setup_table[1]);
+        calibrate();
+        plain_control = setup_table[2];
+        reg_write(REG_CONTROL, plain_control);
+        send_frames(0, 0);
+        wait_cycles(200);
+        for (int i = 3; i <= int'(setup_table[0]); i++)
+            hist_read(setup_table[i][14:5], setup_table[i][4:0], count);
+        plain_control = 32'd0;
+        reg_write(REG_CONTROL, plain_control);
+
+        // Start from idle
+        wait_cycles(SLEEP_CYCLES);
         reg_write(REG_CONTROL, 32'd1 << CONTROL_MBIST);
         started = cycle;
         $display("FIGURE mbist_start_ns %0d", longint'($realtime));
@@ -1283,6 +1580,19 @@ module keta_sfp_tb;
         reg_expect(REG_CONTROL, 32'd0, "CONTROL after the self-test");
         if (mbist_done !== 1'b1)
             fail("mbist_done did not stay high");
+
+        // Traffic after the self-test
+        calibrate();
+        clear_histograms();
+        wait_status_clear(STATUS_CLEAR_BUSY, "clear after the self-test");
+        plain_control = setup_table[2];
+        reg_write(REG_CONTROL, plain_control);
+        send_frames(1, 1);
+        drain();
+        check_hist_reads(0);
+        check_counters();
+        if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+            fail("mbist_done or mbist_fail changed after the self-test");
     endtask
 
     // ------------------------------------------------------------------

@@ -3,6 +3,7 @@
 # Reference model checks on the specification's examples
 # ----------------------------------------------------------------------
 
+import random
 import sys
 from pathlib import Path
 
@@ -209,3 +210,94 @@ def test_histogram_read_address():
     chip = model.Chip()
     chip.counts[700][19] = 321
     assert chip.spi_read(model.SPACE_HISTOGRAM, model.histogram_address(700, 19)) == 321
+
+# ----------------------------------------------------------------------
+# Raw-height floor
+# ----------------------------------------------------------------------
+
+
+def floor_chip(raw_floor, entry=model.cal_entry(0, 1024, 1)):
+    chip = model.Chip()
+    chip.write_register(model.REG_CONTROL, model.CONTROL_ENABLE | model.CONTROL_LIST_ENABLE)
+    chip.write_register(model.REG_RAW_FLOOR, raw_floor)
+    chip.calibration = [entry] * model.PIXELS
+    return chip
+
+
+def raws_at(values):
+    raws = [0] * model.PIXELS
+    for (x, y), raw in values.items():
+        raws[model.pixel_index(x, y)] = raw
+    return raws
+
+
+def test_floor_one_height_below_and_one_above_is_read():
+    chip = floor_chip(200)
+    events = chip.process_frame(raws_at({(10, 3): 150, (11, 3): 250}))
+    assert as_tuples(events) == [((11, 3), 400, True)]
+
+
+def test_floor_both_heights_below_are_no_hit():
+    chip = floor_chip(200)
+    raws = raws_at({(4, 3): 150, (20, 3): 199, (21, 3): 199, (0, 0): 50, (1, 0): 60})
+    assert all(model.correct(raw, chip.calibration[0]) for raw in raws if raw)
+    assert chip.process_frame(raws) == []
+    assert chip.event_count == 0 and chip.frame_count == 1
+
+
+def test_floor_skipped_pair_leaves_its_neighbours_alone():
+    chip = floor_chip(200)
+    raws = raws_at({(10, 3): 150, (11, 3): 250, (12, 3): 180, (10, 4): 100, (11, 4): 0})
+    events = chip.process_frame(raws)
+    assert as_tuples(events) == [((11, 3), 400, True)]
+
+
+def test_floor_height_equal_to_floor_is_not_below():
+    chip = floor_chip(200)
+    events = chip.process_frame(raws_at({(26, 3): 200, (27, 3): 5}))
+    assert as_tuples(events) == [((26, 3), 205, True)]
+
+
+def test_floor_zero_skips_nothing():
+    chip = floor_chip(0, model.cal_entry(0, 4095, 0))
+    raws = raws_at({(6, 6): 1, (7, 6): 0, (20, 20): 1, (21, 20): 1})
+    assert model.frame_energies(raws, chip.calibration, 0) == model.frame_energies(raws, chip.calibration)
+    assert as_tuples(chip.process_frame(raws)) == [((6, 6), 3, False), ((20, 20), 6, True)]
+
+
+def test_floor_register_mask_and_resets():
+    chip = model.Chip()
+    chip.write_register(model.REG_RAW_FLOOR, 0xFFFFFFFF)
+    assert chip.read_register(model.REG_RAW_FLOOR) == 0x3FFF
+    chip.write_register(model.REG_CONTROL, model.CONTROL_SOFT_RESET)
+    assert chip.read_register(model.REG_RAW_FLOOR) == 0x3FFF
+    chip.chip_reset()
+    assert chip.read_register(model.REG_RAW_FLOOR) == 0
+
+
+@pytest.mark.parametrize("entry", [
+    model.cal_entry(0, 1024, 0),
+    model.cal_entry(0, 1024, 1),
+    model.cal_entry(130, 800, 60),
+    model.cal_entry(255, 1299, 4),
+    model.cal_entry(100, 3, 255),
+    model.cal_entry(4095, 4095, 255),
+    model.cal_entry(7, 1, 0),
+    model.cal_entry(0, 0, 0),
+])
+def test_lowest_hit_raw_against_every_height(entry):
+    hits = [raw for raw in range(model.RAW_MAX + 1) if model.correct(raw, entry)]
+    assert model.lowest_hit_raw(entry) == (hits[0] if hits else None)
+
+
+def test_host_floor_keeps_every_hit():
+    rng = random.Random(12)
+    calibration = [model.cal_entry(rng.randrange(130, 256), rng.randrange(800, 1300), rng.randrange(4, 60))
+                   for _ in range(model.PIXELS)]
+    raw_floor = model.host_raw_floor(calibration)
+    assert raw_floor > 0
+    raws = [rng.choice((0, 0, 0, rng.randrange(raw_floor - 20, raw_floor + 40))) for _ in range(model.PIXELS)]
+    assert model.frame_energies(raws, calibration, raw_floor) == model.frame_energies(raws, calibration)
+    skipped = [pair for pair in range(model.PAIRS)
+               if model.pair_skipped(*(raws[p] for p in model.pair_pixels(pair)), raw_floor)]
+    assert len(skipped) > model.PAIRS // 2

@@ -98,6 +98,7 @@ class Expectation:
         self.base = base
         self.shift = shift
         self.list_enable = list_enable
+        self.raw_floor = 0
         self.records = []
         self.low = {}
         self.high = {}
@@ -150,7 +151,7 @@ class Expectation:
                 self.add_counter(model.REG_FRAME_ERRORS, 1 << 16, 1 << 16)
             self.add_counter(model.REG_FRAME_COUNT, 1, 1)
         if events is None:
-            events = model.find_events(model.frame_energies(frame.raws(), calibration))
+            events = model.find_events(model.frame_energies(frame.raws(), calibration, self.raw_floor))
         for event in events:
             self.add_event(event, event_role(event) if event_role else role)
         return events
@@ -265,9 +266,32 @@ def case_workload():
     write_case("workload", setup_words(64, 9, True, 2, 11), sorted(table.items()), frames, expectation)
 
 
+def sparse_frame(hits, gap=0):
+    sparse = {}
+    for x, y, raw in hits:
+        place(sparse, x, y, raw)
+    return Frame(sparse=sparse, gap=gap)
+
+
 def case_idle():
-    expectation = Expectation(64, 9, True)
-    write_case("idle", setup_words(64, 9, True), [], [], expectation)
+    # After the idle window every frame, access and reset meets sleeping
+    # groups. Frame 0 has a hit in its first pair, frame 1 a single hit,
+    # frames 2 to 4 follow a datapath, chip and shifter reset.
+    frames = [
+        sparse_frame(((0, 0, 500), (20, 10, 700), (5, 25, 900))),
+        sparse_frame(((17, 13, 640),)),
+        sparse_frame(((3, 0, 300), (30, 30, 800))),
+        sparse_frame(((2, 0, 420), (31, 31, 1000))),
+        sparse_frame(((9, 9, 555),)),
+    ]
+    table = {p: model.cal_entry(20, 1024, 8) for p in used_pixels(frames)}
+    calibration = calibration_list(table)
+    expectation = Expectation(64, 5, True)
+    for index, frame in enumerate(frames):
+        if index in (2, 3):
+            expectation.reset_counters()
+        expectation.add_frame(frame, calibration)
+    write_case("idle", setup_words(64, 5, True), sorted(table.items()), frames, expectation)
 
 
 def sparse_random_frame(rng, hits, low=400, high=9000, noise=0, gap=0, idle=False, role="exact"):
@@ -287,10 +311,20 @@ def case_partial():
         offset, gain, threshold = model.cal_fields(entry)
         table[p] = model.cal_entry(max(offset, 130), gain, threshold)
     calibration = calibration_list(table)
+    raw_floor = model.host_raw_floor(table.values())
     expectation = Expectation(64, 9, False)
+    expectation.raw_floor = raw_floor
     for frame in frames:
         expectation.add_frame(frame, calibration)
-    write_case("partial", setup_words(64, 9, False, 2, 11), sorted(table.items()), frames, expectation)
+    assert expectation.hist_table() == hist_without_floor(frames, calibration, 64, 9)
+    write_case("partial", setup_words(64, 9, False, 2, 11, raw_floor), sorted(table.items()), frames, expectation)
+
+
+def hist_without_floor(frames, calibration, base, shift):
+    expectation = Expectation(base, shift, False)
+    for frame in frames:
+        expectation.add_frame(frame, calibration)
+    return expectation.hist_table()
 
 
 def case_random():
@@ -405,14 +439,34 @@ def case_shapes():
         Frame(sparse=after_long, gap=0),
     ]
     frames += queue_frames(random.Random(505), 4, 4, 2)
+
+    # The last two frames carry the same hits, the first with RAW_FLOOR at
+    # 200 and the second with it back at 0. Unit calibration makes every
+    # skipped pixel one that would have been a hit.
+    floor_frame = len(frames)
+    floor_hits = {}
+    for x, y, raw in ((0, 0, 50), (1, 0, 60), (4, 3, 150), (10, 3, 150), (11, 3, 250), (12, 3, 180),
+                      (10, 4, 100), (20, 3, 199), (21, 3, 199), (26, 3, 200), (27, 3, 5), (16, 16, 5000),
+                      (8, 20, 199), (9, 20, 3), (8, 21, 201), (30, 31, 10), (31, 31, 300)):
+        place(floor_hits, x, y, raw)
+    frames += [Frame(sparse=floor_hits, gap=0), Frame(sparse=floor_hits, gap=0)]
     table = unit_calibration(used_pixels(frames))
     for (x, y), (entry, _) in special.items():
         table[model.pixel_index(x, y)] = entry
     calibration = calibration_list(table)
     expectation = Expectation(4, 2, True)
-    for frame in frames:
-        expectation.add_frame(frame, calibration)
-    write_case("shapes", setup_words(4, 2, True), sorted(table.items()), frames, expectation)
+    for index, frame in enumerate(frames):
+        expectation.raw_floor = SHAPES_FLOOR if index == floor_frame else 0
+        events = expectation.add_frame(frame, calibration)
+        if index == floor_frame:
+            assert [(model.pixel_position(e.pixel), e.energy, e.shared) for e in events] == [
+                ((11, 3), 400, True), ((26, 3), 205, True), ((16, 16), 5000, False), ((8, 21), 201, False),
+                ((31, 31), 310, True)]
+    write_case("shapes", setup_words(4, 2, True, floor_frame, SHAPES_FLOOR), sorted(table.items()), frames,
+               expectation)
+
+
+SHAPES_FLOOR = 200
 
 
 def case_spi():
@@ -480,9 +534,9 @@ def case_dump():
     expectation = Expectation(64, 9, True)
     for i, frame in enumerate(frames):
         expectation.add_frame(frame, calibration, role="droppable" if 4 <= i < 8 else "exact")
-    final_cells = expectation.hist_table()
-    changed = [cell for cell in final_cells if during.low.get(cell[:2], 0) != before.low.get(cell[:2], 0)]
-    final = sorted(rng.sample(changed, 16) + rng.sample(final_cells, 8))
+    # The final table is whole, for the dumps after the traffic. The SPI
+    # reads take every step-th entry of it.
+    final = expectation.hist_table()
     dump_cells = sorted(set(before.low) | set(during.low))
     expectation.low = {cell: before.low.get(cell, 0) for cell in dump_cells}
     expectation.high = {cell: during.low.get(cell, 0) for cell in dump_cells}
@@ -540,6 +594,43 @@ def case_resets():
     def before_reset(limit_row):
         return lambda event: "optional" if model.pixel_position(event.pixel)[1] < limit_row else "absent"
 
+    # Frames 6 on: each reset cuts a frame whose two rows before the reset
+    # point hold a hit on every even pixel, so the row buffers, queues and
+    # list FIFO are full when it strikes, and a probe frame with hits in
+    # rows 0 and 1 follows. Then one frame is sent after each of a sweep
+    # of datapath resets, from inside the reset to after its end. The
+    # reset points share two pairs of rows, which keeps the calibration
+    # load short, and the datapath resets come late in their frames,
+    # since their 56-bit write starts 284 pairs ahead.
+    rng = random.Random(1212)
+    chip_points = (16 * 9, 16 * 9 + 7, 16 * 31 + 15)
+    soft_points = (16 * 31 + 3, 16 * 31 + 10)
+    probe = {}
+    for x, y, raw in ((0, 0, 40), (5, 0, 60), (6, 1, 45), (13, 0, 70), (31, 0, 50), (20, 1, 80), (31, 31, 90)):
+        place(probe, x, y, raw)
+
+    def flood(point):
+        row = point // 16
+        sparse = {}
+        for y in (row - 2, row - 1):
+            for x in range(0, model.COLUMNS, 2):
+                place(sparse, x, y, rng.randrange(300, 900))
+        if row + 6 < model.ROWS:
+            place(sparse, 5, row + 6, 333)
+            place(sparse, 20, row + 6, 444)
+        return Frame(sparse=sparse, gap=0)
+
+    cut_frames = []
+    for point in chip_points + soft_points:
+        cut_frames += [flood(point), Frame(sparse=probe, gap=0)]
+    sweep = {}
+    for x, y, raw in ((0, 0, 70), (9, 14, 71), (30, 31, 72)):
+        place(sweep, x, y, raw)
+    frames += cut_frames + [Frame(sparse=sweep, gap=0)]
+    table = unit_calibration(used_pixels(frames), threshold=5)
+    calibration = calibration_list(table)
+    expectation = Expectation(16, 4, True)
+
     expectation.add_frame(frames[0], calibration)
     expectation.add_frame(frames[1], calibration, event_role=before_reset(12))
     expectation.reset_counters()
@@ -548,11 +639,24 @@ def case_resets():
     expectation.add_frame(frames[3], calibration, event_role=before_reset(8))
     expectation.reset_counters()
     expectation.add_frame(frames[4], calibration)
+    for k, point in enumerate(chip_points + soft_points):
+        slack = 0 if point in chip_points else 2
+        expectation.add_frame(frames[6 + 2 * k], calibration, event_role=before_reset(point // 16 + 2 + slack))
+        expectation.reset_counters()
+        expectation.add_frame(frames[7 + 2 * k], calibration)
+    sweep_events = expectation.add_frame(frames[-1], calibration, role="optional")
+    for _ in range(SWEEP_STEPS - 1):
+        expectation.add_frame(frames[-1], calibration, role="optional")
     expectation.reset_counters()
     expectation.add_frame(frames[5], calibration)
-    # Counters read after frame 2 go in the set-up table
-    setup = setup_words(16, 4, True, soft_counters[model.REG_FRAME_COUNT], soft_counters[model.REG_EVENT_COUNT])
+
+    # Counters read after frame 2 and the reset points go in the set-up table
+    setup = setup_words(16, 4, True, soft_counters[model.REG_FRAME_COUNT], soft_counters[model.REG_EVENT_COUNT],
+                        *chip_points, *soft_points, len(sweep_events))
     write_case("resets", setup, sorted(table.items()), frames, expectation)
+
+
+SWEEP_STEPS = 12
 
 
 def energy_in_bin(rng, bin_number, base, shift):
@@ -617,8 +721,23 @@ def case_counts():
 
 
 def case_mbist():
-    expectation = Expectation(0, 0, False)
-    write_case("mbist", setup_words(0, 0, False), [], [], expectation)
+    # Frame 0 runs before the self-test and leaves counts in every bank, so
+    # each bank's read-data register holds a word that is not a solid
+    # pattern. Frame 1 follows the new calibration and clear after it.
+    frames = [
+        sparse_frame([(2 * bank, 0, 300 + 40 * bank) for bank in range(8)]),
+        sparse_frame(((14, 0, 610), (6, 9, 470), (29, 30, 350))),
+    ]
+    table = {p: model.cal_entry(10, 1024, 4) for p in used_pixels(frames)}
+    calibration = calibration_list(table)
+    expectation = Expectation(64, 5, False)
+    expectation.add_frame(frames[0], calibration)
+    read_cells = [(p, b) for p, b, _, _ in expectation.hist_table()]
+    assert sorted({model.bank_of(p) for p, _ in read_cells}) == list(range(8))
+    expectation.clear_histograms()
+    expectation.add_frame(frames[1], calibration)
+    setup = setup_words(64, 5, False, *[(p << 5) | b for p, b in read_cells])
+    write_case("mbist", setup, sorted(table.items()), frames, expectation)
 
 
 def main():
