@@ -190,9 +190,14 @@ set dbu      [$block getDbUnitsPerMicron]
 # Branch nets: the root and each group gate's output
 set branch_nets [list root $root_net]
 foreach gate $group_gates {
-    regexp {u_gate_([a-z_]+)(?:\[(\d+)\])?} [$gate getName] -> group index
+    if {![regexp {u_gate_([a-z_]+)(?:\\?\[(\d+)\\?\])?} [$gate getName] -> group index]} {
+        error "group gate [$gate getName] has no group name"
+    }
     if {$index ne ""} {
         append group $index
+    }
+    if {$group in $branch_nets} {
+        error "two group gates for group $group"
     }
     lappend branch_nets $group [[$gate findITerm GCLK] getNet]
 }
@@ -218,7 +223,8 @@ foreach {branch net} $branch_nets {
 
     # Ungated flops
     set count 0
-    foreach cluster [split_points $flop_points] {
+    set clusters [expr {[llength $flop_points] > 0 ? [split_points $flop_points] : {}}]
+    foreach cluster $clusters {
         incr count
         clock_tap clock_tap_${branch}_$count $net $cluster [cluster_centre $cluster]
     }

@@ -9,7 +9,11 @@
 # only makes the tree inside each region.
 
 set trunk_master   [[ord::get_db] findMaster [env_or CTS_TRUNK_BUFFER sg13g2_buf_16]]
-set stage_um       [env_or CTS_STAGE_DISTANCE 400]
+# Stages stand 700 um apart. Wire delay over such a span is a few
+# picoseconds, so the buffer count sets the insertion delay: at 400 um the
+# group gate and its driver put the latest sink at 3.71 ns, at 700 um at
+# 3.48 ns (placement estimate).
+set stage_um       [env_or CTS_STAGE_DISTANCE 700]
 set leaf_master    [[ord::get_db] findMaster [env_or CTS_LEAF_BUFFER sg13g2_buf_8]]
 set region_sinks   64
 set fanout         8
@@ -292,9 +296,9 @@ proc size_buffer {buffer} {
         set wire [expr {$wire + [distance_um [list $x0 $y0] [sink_point $iterm]]}]
     }
     set load [expr {$wire * $::branch_wire_ff_per_um + $pins * $::branch_pin_ff}]
-    if {$load <= 50.0} {
+    if {$load <= 40.0} {
         set master sg13g2_buf_4
-    } elseif {$load <= 160.0} {
+    } elseif {$load <= 100.0} {
         set master sg13g2_buf_8
     } else {
         set master sg13g2_buf_16
@@ -427,7 +431,7 @@ puts "SPI clock mux: $mux_stages stages from the root"
 # of the latest sink of the whole tree. Parasitics are estimated again
 # after every pass, since a swap left unestimated reads up to 2 ns early.
 
-set spoke_ladder   {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set spoke_ladder   {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set balance_margin [env_or CTS_BALANCE_MARGIN 0.05]
 
 proc clock_driver {iterm} {
@@ -498,9 +502,10 @@ proc balance_spokes {} {
     }
     set open [dict keys $groups]
     set steps [dict create]
+    set blocked [dict create]
     set changes 0
 
-    for {set pass 1} {$pass <= 24 && [llength $open] > 0} {incr pass} {
+    for {set pass 1} {$pass <= 40 && [llength $open] > 0} {incr pass} {
         set stepped {}
         foreach region $open {
             if {[latest_arrival [dict get $groups $region]] > $tree_latest - $::balance_margin} {
@@ -510,6 +515,9 @@ proc balance_spokes {} {
             # Step the inner stage that stands lowest on the ladder
             set choice ""
             for {set k 1} {$k < [dict get $::region_stages $region]} {incr k} {
+                if {[dict exists $blocked $region,$k]} {
+                    continue
+                }
                 set level [lsearch $::spoke_ladder [[[$block findInst clock_region_${region}_$k] getMaster] getName]]
                 if {$level >= 0 && $level < [llength $::spoke_ladder] - 1 &&
                     ($choice eq "" || $level < [lindex $choice 1])} {
@@ -522,7 +530,7 @@ proc balance_spokes {} {
             lassign $choice k level
             set buffer [$block findInst clock_region_${region}_$k]
             $buffer swapMaster [[ord::get_db] findMaster [lindex $::spoke_ladder $level+1]]
-            dict set steps $region [list $buffer [lindex $::spoke_ladder $level]]
+            dict set steps $region [list $buffer [lindex $::spoke_ladder $level] $k]
             lappend stepped $region
         }
         if {[llength $stepped] == 0} {
@@ -530,20 +538,34 @@ proc balance_spokes {} {
         }
         estimate_parasitics -placement
 
-        # A step that overshoots is taken back and closes its region
-        set overshot {}
+        # A step that overshoots is taken back, and that stage stays where
+        # it is while the region's other stages may still step
+        set overshot 0
         foreach region $stepped {
             if {[latest_arrival [dict get $groups $region]] > $tree_latest} {
-                lassign [dict get $steps $region] buffer previous
+                lassign [dict get $steps $region] buffer previous k
                 $buffer swapMaster [[ord::get_db] findMaster $previous]
-                lappend overshot $region
+                dict set blocked $region,$k 1
+                incr overshot
             } else {
                 incr changes
             }
         }
-        set open [lmap region $stepped {expr {$region in $overshot ? [continue] : $region}}]
-        if {[llength $overshot] > 0} {
+        set open $stepped
+        if {$overshot > 0} {
             estimate_parasitics -placement
+        }
+    }
+
+    # Regions that the ladder could not bring up
+    dict for {region pins} $groups {
+        set arrival [latest_arrival $pins]
+        if {$arrival < $tree_latest - 2 * $::balance_margin} {
+            set masters {}
+            for {set k 1} {$k <= [dict get $::region_stages $region]} {incr k} {
+                lappend masters [[[$block findInst clock_region_${region}_$k] getMaster] getName]
+            }
+            puts [format "spoke balance: region %d early at %.3f ns, stages %s" $region $arrival $masters]
         }
     }
 
