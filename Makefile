@@ -55,7 +55,7 @@ $(STAMP_DIR)/floorplan.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/synth.md5 $(LOAD_FILES) $(wildcard flow/scripts/2_*.tcl))
 
 $(STAMP_DIR)/place.md5: FORCE
-	$(call stamp,$(STAMP_DIR)/floorplan.md5 $(LOAD_FILES) $(wildcard flow/scripts/3_*.tcl) flow/scripts/scan_stitch.tcl flow/scripts/layout_image.py)
+	$(call stamp,$(STAMP_DIR)/floorplan.md5 $(LOAD_FILES) $(wildcard flow/scripts/3_*.tcl) flow/scripts/scan_stitch.tcl flow/scripts/scan_tree.tcl flow/scripts/layout_image.py)
 
 $(STAMP_DIR)/cts.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/place.md5 $(LOAD_FILES) $(wildcard flow/scripts/4_*.tcl flow/scripts/cts_*.tcl))

@@ -94,6 +94,12 @@ puts "global placement took [expr {[clock seconds] - $place_start}] s"
 source [file dirname [info script]]/scan_stitch.tcl
 
 # ----------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/scan_tree.tcl
+
+# ----------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------
 

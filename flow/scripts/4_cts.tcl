@@ -65,6 +65,11 @@ file delete $report_file
 
 set step_start [clock seconds]
 source [file dirname [info script]]/cts_leaves.tcl
+
+# The gate copies take their test enable from the scan enable leaf of
+# the gate that they copy, beyond its fanout of eight, so the scan
+# enable tree is built again over every pin.
+source [file dirname [info script]]/scan_tree.tcl
 source [file dirname [info script]]/cts_trunk.tcl
 
 # The gate copies load the enable and test-enable nets beyond the

@@ -24,6 +24,138 @@ proc report_usage {step start} {
 }
 
 # ----------------------------------------------------------------------
+# Electrical margins
+# ----------------------------------------------------------------------
+
+# Bank 2's A_DIN reached 0.618 ns at sign-off in run 18 against the SRAM's
+# 0.595 ns, where this stage's extraction read 0.562 ns. A macro input
+# over 85% of its limit on the extracted layout gets a buffer beside the
+# macro.
+set macro_slew_share   0.85
+set macro_buffer       sg13g2_buf_4
+set repair_slew_margin 20
+set repair_cap_margin  25
+set filler_reach       10.0
+
+# ----------------------------------------------------------------------
+# Macro inputs
+# ----------------------------------------------------------------------
+
+# The tightest slew limit in a macro's slow view
+proc macro_slew_limit {master} {
+    set files [env_or SLOW_LIB_FILES ""]
+    if {$files eq ""} {
+        set files [list [runtime_view $::kit_dir/lib/${master}_slow_1p08V_125C.lib]]
+    }
+    foreach file $files {
+        if {![string match ${master}_slow_* [file tail $file]]} {
+            continue
+        }
+        set input [open $file]
+        set text [read $input]
+        close $input
+        set limit 1e30
+        foreach {- value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.eE+-]+)} $text] {
+            set limit [expr {min($limit, $value)}]
+        }
+        return $limit
+    }
+    error "no slow view of $master"
+}
+
+# Signal inputs of every instance of a macro that are not held constant
+# in the mode
+proc macro_input_pins {master} {
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    if {$cells eq ""} {
+        return {}
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# A net whose slew at a macro input is over the given share of the limit
+# gets a buffer of its own beside the macro, driving the macro pins alone
+proc buffer_macro_inputs {share buffer_master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach master $::sram_masters {
+        set target [expr {$share * [macro_slew_limit $master]}]
+        set by_net {}
+        foreach pin [macro_input_pins $master] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $target} {
+                dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+        dict for {net_name pins} $by_net {
+            set x 0
+            set y 0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
+            insert_buffer -buffer_cell $buffer_master -load_pins $pins -location $location \
+                -buffer_name macro_input -net_name macro_input_net
+            incr count
+        }
+    }
+    return $count
+}
+
+# Nets that repair splits have no extracted wire, and run 18's repeaters
+# then drove up to 384 fF once routed. Design repair therefore reads
+# placement estimates for every net, with margins for the routed wire.
+proc design_repair {} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+}
+
+# Fill cells within reach of the given pins, taken out to make room for
+# delay cells
+proc remove_fillers_near {pin_names reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach name $pin_names {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $boxes {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    return $removed
+}
+
+# ----------------------------------------------------------------------
 # Extraction session
 # ----------------------------------------------------------------------
 
@@ -109,6 +241,41 @@ if {$role eq "timing"} {
                           [get_property $path slack] [get_full_name $load_pin] [get_full_name $near_pin]]
     }
 
+    # Pins over their slew or capacitance limit. The output pads' outside
+    # pins drive the board and are held to the board's limits by sign-off,
+    # so they are left out. Fanout is left to the earlier stages, since
+    # sign-off counts it without the antenna diodes.
+    sta::with_output_to_variable checks {
+        report_check_types -max_slew -max_capacitance -violators -digits 4
+    }
+    set kind ""
+    foreach line [split $checks \n] {
+        if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+            continue
+        }
+        if {$kind eq "" || ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \(VIOLATED\)} $line -> name limit value]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
+            && [get_property $pin lib_pin_name] eq "pad"} {
+            continue
+        }
+        puts $output [format "electrical %s %s %s %s" $kind $name $value $limit]
+    }
+
+    # Macro inputs near their slew limit, since sign-off holds them to
+    # the SRAM's own limit on its own extraction
+    foreach master $::sram_masters {
+        set limit [macro_slew_limit $master]
+        foreach pin [macro_input_pins $master] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $macro_slew_share * $limit} {
+                puts $output [format "electrical macro_slew %s %.4f %.4f" [get_full_name $pin] $slew $limit]
+            }
+        }
+    }
+
     # Slack through each pin that another session asked about
     if {[env_or ECO_PINS ""] ne "" && [file exists $::env(ECO_PINS)]} {
         set input [open $::env(ECO_PINS)]
@@ -141,20 +308,23 @@ set report_file $::reports_dir/$output_name.rpt
 file mkdir $work_dir
 file delete $report_file
 
-# A second round in the same session stalled for over half an hour in
-# remove_fillers, so the Makefile runs one round a session, and only the
-# last session fails the stage on a timing miss.
+# The Makefile runs two sessions, and only the last fails the stage on a
+# timing miss. That session may take further rounds for what its first
+# leaves, and these make room by taking out the fill cells near each pin
+# alone, since a second remove_fillers in one session stalled for over
+# half an hour.
 set final_session [env_or ECO_FINAL 1]
 
-# Sign-off read one input path 0.035 ns worse than this stage's own
-# extraction did in run 14, before the via resistances agreed. Endpoints
-# are mended up to 0.06 ns of hold slack to cover what differs still.
+# On run 18's last database, sign-off read hold up to 0.074 ns worse than
+# this stage's own extraction (SCE pins of the SPI flops at the slow
+# corner in shift mode, 0.066 ns at the fast corner, 0.060 ns at the 99th
+# percentile of 27,700 endpoints). Endpoints are mended up to 0.08 ns.
 # Chains are chosen for 0.05 ns more hold than the margin, since on the
 # tree database they delayed up to 0.04 ns less than the table below.
-set hold_margin  0.06
+set hold_margin  0.08
 set chain_margin 0.05
 set setup_margin 0.20
-set max_rounds   [env_or ECO_ROUNDS 1]
+set max_rounds   [env_or ECO_ROUNDS [expr {$final_session ? 3 : 1}]]
 set modes        {func mbist shift}
 set corners      {slow fast}
 set jobs         [env_or NUM_CORES 4]
@@ -253,19 +423,24 @@ proc time_all {tag db_file pins_file} {
 
 proc summary_lines {table label} {
     set rows {}
-    lappend rows [format "%-8s %-6s %-6s %10s %10s %10s %10s %6s" \
-                      $label mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" misses]
+    lappend rows [format "%-8s %-6s %-6s %10s %10s %10s %10s %6s %6s %6s" \
+                      $label mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" misses slew cap]
     dict for {corner by_mode} $table {
         dict for {mode lines} $by_mode {
             set misses 0
+            set over {slew 0 capacitance 0}
             foreach line $lines {
                 if {[lindex $line 0] eq "hold" && [lindex $line 2] < 0} {
                     incr misses
                 }
+                if {[lindex $line 0] eq "electrical"} {
+                    dict incr over [lindex $line 1]
+                }
             }
             lassign [lrange [lindex $lines 0] 1 end] setup_wns setup_tns hold_wns hold_tns
-            lappend rows [format "%-8s %-6s %-6s %10.3f %10.3f %10.3f %10.3f %6d" \
-                              $label $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $misses]
+            lappend rows [format "%-8s %-6s %-6s %10.3f %10.3f %10.3f %10.3f %6d %6d %6d" \
+                              $label $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $misses \
+                              [dict get $over slew] [dict get $over capacitance]]
         }
     }
     return $rows
@@ -404,8 +579,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
                 lassign $line - end_pin slack load_pin near_pin
 
                 # A further round costs a full pass of the detailed router,
-                # so it mends misses only, not endpoints inside the margin.
-                if {$round > 1 && $slack >= 0} {
+                # so it mends only what the last edits left under half the
+                # margin.
+                if {$round > 1 && $slack >= $hold_margin / 2} {
                     continue
                 }
                 dict set near $load_pin $near_pin
@@ -427,10 +603,30 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
     }
     set repair_now [expr {[llength $setup_misses] > 0}]
-    if {[dict size $needs] == 0 && !$repair_now} {
+
+    # Pins over their slew or capacitance limit, or macro inputs near theirs
+    set electrical_pins {}
+    dict for {corner by_mode} $timing_now {
+        dict for {mode lines} $by_mode {
+            foreach line $lines {
+                if {[lindex $line 0] eq "electrical"} {
+                    dict set electrical_pins [lindex $line 2] [lindex $line 1]
+                }
+            }
+        }
+    }
+
+    # Design repair reads placement estimates, so a further round sees the
+    # same nets as the first and only repeats it. On run 18's routed
+    # database the last session started one for two drivers at 306 and
+    # 330 fF that the first round had left.
+    set electrical_now [expr {$round == 1 && [dict size $electrical_pins] > 0}]
+
+    if {[dict size $needs] == 0 && !$repair_now && !$electrical_now} {
         break
     }
-    puts "round $round: [dict size $needs] hold pins, setup misses in [llength $setup_misses] runs"
+    puts "round $round: [dict size $needs] hold pins, setup misses in [llength $setup_misses] runs,\
+          [dict size $electrical_pins] pins over electrical limits"
 
     # Setup room through each load pin, in every corner and mode. Where
     # setup is repaired below, the slow corner's room is read afresh
@@ -468,10 +664,19 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     # In a round after the first, the detailed router's callbacks see
     # every fill cell that remove_fillers deletes, which took over five
-    # minutes on the full layout.
+    # minutes on the full layout. A round that only adds delay cells
+    # takes out the fill cells around its pins alone.
     set step_start [clock seconds]
     if {$routed} {
-        remove_fillers
+        if {$round == 1 || $repair_now || $electrical_now} {
+            remove_fillers
+        } else {
+            set near_pins {}
+            dict for {load_pin by_corner} $needs {
+                lappend near_pins [dict get $near $load_pin]
+            }
+            puts "round $round: [remove_fillers_near $near_pins $filler_reach] fill cells taken out"
+        }
         global_route -start_incremental
     }
 
@@ -480,6 +685,42 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
     set layout_before [net_layout $block]
+
+    # Clock nets and the nets at the pads stay as they are. Registers,
+    # latches and clock gates keep their size, since a new master would
+    # move a clock pin. They are barred as masters, not held, because
+    # a held cell refuses a buffer on its data pins (RSZ-3006).
+    set held_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+            lappend held_nets [sta::find_net [$net getName]]
+        }
+    }
+    set clocked_masters [get_lib_cells {*/sg13g2_*df* */sg13g2_*lgcp* */sg13g2_dlh* */sg13g2_dll*}]
+
+    # ------------------------------------------------------------------
+    # Slew and capacitance
+    # ------------------------------------------------------------------
+
+    if {$electrical_now} {
+        set step_start [clock seconds]
+        if {$routed} {
+            read_spef $spef_of($current_db)
+        } else {
+            estimate_parasitics -placement
+        }
+        set_dont_touch $held_nets
+        set_dont_use $clocked_masters
+        set macro_buffers [buffer_macro_inputs $macro_slew_share $macro_buffer]
+        design_repair
+        unset_dont_touch $held_nets
+        unset_dont_use $clocked_masters
+        puts "round $round: $macro_buffers macro input buffers"
+        report_usage "design repair round $round" $step_start
+    }
 
     # ------------------------------------------------------------------
     # Setup repair
@@ -493,20 +734,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
         report_worst_slack -max -digits 3
 
-        # Clock nets and the nets at the pads stay as they are. Registers,
-        # latches and clock gates keep their size, since a new master would
-        # move a clock pin. They are barred as masters, not held, because
-        # a held cell refuses a buffer on its data pins (RSZ-3006).
-        set held_nets {}
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
-                lappend held_nets [sta::find_net [$net getName]]
-            }
-        }
-        set clocked_masters [get_lib_cells {*/sg13g2_*df* */sg13g2_*lgcp* */sg13g2_dlh* */sg13g2_dll*}]
         set_dont_touch $held_nets
         set_dont_use $clocked_masters
 
@@ -514,8 +741,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         repair_design
         repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal
         report_worst_slack -max -digits 3
-        unset_dont_touch $held_nets
-        unset_dont_use $clocked_masters
 
         dict for {load_pin by_corner} $needs {
             set pin [get_pins -quiet $load_pin]
@@ -527,6 +752,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
                 dict set room $load_pin $slack_max
             }
         }
+
+        # Repeaters of the setup repair
+        design_repair
+        unset_dont_touch $held_nets
+        unset_dont_use $clocked_masters
 
         foreach inst [$block getInsts] {
             set name   [$inst getName]
@@ -769,6 +999,20 @@ foreach entry $inserted {
 puts "pins left unrepaired [llength $skipped]"
 foreach entry $skipped {
     puts "  $entry"
+}
+set electrical_left {}
+dict for {corner by_mode} $timing_now {
+    dict for {mode lines} $by_mode {
+        foreach line $lines {
+            if {[lindex $line 0] eq "electrical"} {
+                dict set electrical_left "[lindex $line 1] [lindex $line 2]" [lrange $line 3 4]
+            }
+        }
+    }
+}
+puts "pins over electrical limits or macro inputs over [expr {round($macro_slew_share * 100)}]% of theirs [dict size $electrical_left]"
+dict for {pin values} $electrical_left {
+    puts [format "  %-12s %s  %s (limit %s)" {*}$pin {*}$values]
 }
 if {$routed} {
     puts "detailed route violations $violations"

@@ -19,6 +19,105 @@ proc report_usage {step start} {
               [expr {[clock seconds] - $start}] [expr {$peak_kb / 1048576.0}]]
 }
 
+# ----------------------------------------------------------------------
+# Macro inputs
+# ----------------------------------------------------------------------
+
+# The tightest slew limit in a macro's slow view
+proc macro_slew_limit {master} {
+    set files [env_or SLOW_LIB_FILES ""]
+    if {$files eq ""} {
+        set files [list [runtime_view $::kit_dir/lib/${master}_slow_1p08V_125C.lib]]
+    }
+    foreach file $files {
+        if {![string match ${master}_slow_* [file tail $file]]} {
+            continue
+        }
+        set input [open $file]
+        set text [read $input]
+        close $input
+        set limit 1e30
+        foreach {- value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.eE+-]+)} $text] {
+            set limit [expr {min($limit, $value)}]
+        }
+        return $limit
+    }
+    error "no slow view of $master"
+}
+
+# Signal inputs of every instance of a macro that are not held constant
+# in the mode
+proc macro_input_pins {master} {
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    if {$cells eq ""} {
+        return {}
+    }
+    set pins {}
+    foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+            continue
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+# A net whose slew at a macro input is over the given share of the limit
+# gets a buffer of its own beside the macro, driving the macro pins alone
+proc buffer_macro_inputs {share buffer_master} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach master $::sram_masters {
+        set target [expr {$share * [macro_slew_limit $master]}]
+        set by_net {}
+        foreach pin [macro_input_pins $master] {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $target} {
+                dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+        dict for {net_name pins} $by_net {
+            set x 0
+            set y 0
+            foreach pin $pins {
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set location [list [expr {$x / double([llength $pins]) / $dbu}] [expr {$y / double([llength $pins]) / $dbu}]]
+            insert_buffer -buffer_cell $buffer_master -load_pins $pins -location $location \
+                -buffer_name macro_input -net_name macro_input_net
+            incr count
+        }
+    }
+    return $count
+}
+
+# Macro inputs over the given share of their slew limit, and the worst
+proc macro_slew_report {share} {
+    set count 0
+    set worst 0.0
+    foreach master $::sram_masters {
+        set limit [macro_slew_limit $master]
+        foreach pin [macro_input_pins $master] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq ""} {
+                continue
+            }
+            set worst [expr {max($worst, $slew / $limit)}]
+            if {$slew > $share * $limit} {
+                incr count
+            }
+        }
+    }
+    puts [format "macro inputs over %d%% of their slew limit %d, worst at %.0f%%" \
+              [expr {round($share * 100)}] $count [expr {$worst * 100}]]
+}
+
 set session_start [clock seconds]
 
 # ----------------------------------------------------------------------
@@ -137,6 +236,27 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_usage "design repair" $step_start
 
+# repair_design above left SRAM inputs at up to 129% of their 0.595 ns
+# slew limit on the guides. Each macro input net over 70% of the limit
+# gets a buffer of its own beside the macro. The guides under-read some
+# of these nets (bank 2's write data read under 70% here and 0.650 ns
+# once routed), so the ECO checks them again on the extracted layout.
+set macro_slew_share 0.70
+set step_start [clock seconds]
+utl::teeFileAppendBegin $report_file
+macro_slew_report $macro_slew_share
+utl::teeFileEnd
+global_route -start_incremental
+set macro_buffers [buffer_macro_inputs $macro_slew_share sg13g2_buf_4]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::teeFileAppendBegin $report_file
+puts "macro input buffers $macro_buffers"
+macro_slew_report $macro_slew_share
+utl::teeFileEnd
+report_usage "macro inputs" $step_start
+
 set step_start [clock seconds]
 repair_timing -setup -setup_margin [env_or SETUP_SLACK_MARGIN 0.1] -repair_tns 100
 global_route -start_incremental
@@ -155,6 +275,7 @@ report_worst_slack -max -digits 3
 report_tns         -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout
+macro_slew_report $macro_slew_share
 utl::teeFileEnd
 
 # ----------------------------------------------------------------------

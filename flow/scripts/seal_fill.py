@@ -76,6 +76,16 @@ run("metal fill", [
     str(sealed),
 ])
 
+# The kit's patterns leave the space between rails and wires empty, which
+# left windows in the west of the core under the minimum in run 15.
+fine_filled = work / "6_final_fine.gds"
+run("fine metal fill", [
+    "klayout", "-b",
+    "-r", str(own_scripts / "metal_fill.py"),
+    "-rd", f"input={metal_filled}",
+    "-rd", f"output={fine_filled}",
+])
+
 # ----------------------------------------------------------------------
 # Activ and GatPoly fill
 # ----------------------------------------------------------------------
@@ -83,7 +93,7 @@ run("metal fill", [
 run("activ fill", [
     "klayout", "-b",
     "-r", str(own_scripts / "activ_fill.py"),
-    "-rd", f"input={metal_filled}",
+    "-rd", f"input={fine_filled}",
     "-rd", f"output={args.output}",
 ])
 
