@@ -235,7 +235,8 @@ checks:
 	status=0; \
 	python3 scripts/power_ratio.py --workload $(SIGNOFF_OUT)/keta_sfp --idle $(SIGNOFF_OUT)/power_idle \
 	    --partial $(SIGNOFF_OUT)/power_partial --mbist $(SIGNOFF_OUT)/power_mbist || status=1; \
-	DATABASE=$(FINAL).odb openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
+	DATABASE=$(FINAL).odb SPEF=$(SIGNOFF_OUT)/keta_sfp/parasitics/slow_1p08V_125C.spef \
+	    openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
 	python3 scripts/gating_share.py $(FINAL).v || status=1; \
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL).gds || status=1; \
 	python3 tests/reset_x/run.py || status=1; \

@@ -113,8 +113,12 @@ if {$spef ne ""} {
             continue
         }
 
-        # Dummy loads of the tree drive a net with no load
+        # Dummy loads of the tree drive a net with no load, and a pad's
+        # bond pad meets its port with no routed wire
         set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_ports -quiet -of_objects $net]] > 0} {
+            continue
+        }
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
             lappend bare $name
         }

@@ -58,9 +58,11 @@ def core_power(folder):
 # that counts every cycle with A_REN or A_WEN high as one read or one
 # write, since both wrappers raise A_MEN exactly with them. A read and a
 # write never share a cycle in a bank, and a calibration write-through is
-# counted as a read and a write. The BIST port keeps the engine's term:
-# its read and write strobes go to all nine macros alike and only
-# A_BIST_MEN selects, so there the pins are close to independent.
+# counted as a read and a write. On the BIST port the read and write
+# strobes go to all nine macros alike and only A_BIST_MEN selects, so
+# there the pins are taken as independent. Either port counts its
+# accesses at the pclk rate, since a group gate stops the macro clock
+# whenever no access is due and the clock pin's own rate then undercounts.
 
 def parse_activity(path):
     pattern = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -118,7 +120,7 @@ def condition_states(condition, prefix):
     return literals["MEN"], literals["WEN"], literals["REN"]
 
 
-def access_terms(terms, prefix, clock, enables):
+def access_terms(terms, prefix, clock, enables, strobes_implied):
     density, duty = clock
     rises = density / 2.0
     p_men, p_wen, p_ren = enables
@@ -137,7 +139,8 @@ def access_terms(terms, prefix, clock, enables):
             independent *= probability if value else 1.0 - probability
         engine += independent * rises * (rise_pj + fall_pj)
         if state[0]:
-            counted += joint[state] * PCLK_HZ * (rise_pj + fall_pj)
+            probability = joint[state] if strobes_implied else independent
+            counted += probability * PCLK_HZ * (rise_pj + fall_pj)
         else:
             counted += independent * rises * (rise_pj + fall_pj)
     return engine * 1e-9, counted * 1e-9
@@ -178,9 +181,9 @@ def macro_correction(folder):
                     fail(f"{activity_path}: no activity for {name}")
             clock = activity[names[0]]
             enables = tuple(activity[name][1] for name in names[1:])
-            engine, counted = access_terms(energy[cell][pin], prefix, clock, enables)
+            engine, counted = access_terms(energy[cell][pin], prefix, clock, enables, pin == "A_CLK")
             engine_mw += engine
-            counted_mw += counted if pin == "A_CLK" else engine
+            counted_mw += counted
         if engine_mw > internal_mw * 1.001 + 1e-6:
             fail(f"{instance}: rebuilt clock-pin term {engine_mw:.4f} mW exceeds the reported internal power {internal_mw:.4f} mW")
         rows.append((instance, internal_mw, engine_mw, counted_mw))
