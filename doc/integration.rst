@@ -429,22 +429,24 @@ each memory in turn, and each is reported in exactly that memory's bit.
 10. Power
 =========
 
-The core power of the chip in its main cases is listed below. The figures come
-from the closing sign-off run of the layout, at the slow corner with the
-activity of the named testbench runs, and the SRAM share rests on the kit's
-SRAM Liberty. Pad power on IOVDD depends on the board loads and is given
-apart.
+The core power of the chip in its main cases is listed below. The figures
+come from run 21, a routed trial of the layout before its ECO and
+finishing, at the slow corner with the activity of the named testbench
+runs. They rest on the kit's SRAM Liberty, with each SRAM access counted
+at its Liberty energy, and are estimates until a sign-off run of the final
+layout replaces them. Pad power on IOVDD depends on the board loads and is
+given apart.
 
-.. table:: Power from the closing run
+.. table:: Power at the slow corner (run 21)
 
    ===================================  =======================================  ==========  ==========  =================
    Case                                 Activity                                 Core (mW)   Share       Limit
    ===================================  =======================================  ==========  ==========  =================
-   full load                            continuous frames, list mode on                      100%
-   idle                                 ``pclk`` running, no frames                                      at most 15%
-   partial load                         full frame rate, 1% occupancy, no list                           at most 65%
-   memory self-test                     MBIST run                                                        at most 100%
-   pad supply at full load              IOVDD, 10 pF on every output
+   full load                            continuous frames, list mode on          30.00       100%
+   idle                                 ``pclk`` running, no frames              1.26        4.2%        at most 15%
+   partial load                         full frame rate, 1% occupancy, no list   8.87        29.6%       at most 65%
+   memory self-test                     MBIST run                                16.97       56.6%       at most 100%
+   pad supply at full load              IOVDD, 10 pF on every output             32.53
    ===================================  =======================================  ==========  ==========  =================
 
 The static IR drop is held to 2% per rail at 1.25 times full-load power, fed

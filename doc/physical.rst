@@ -507,24 +507,29 @@ and by sign-off.
 The tree is built by the project's own scripts rather than by the tree builder
 over the whole core, whose own topology missed both clock targets in run 6
 (section 6.7). ``pclk`` runs from its west pad on a buffered trunk to a root
-in the middle of the upper bank channel, and from there on spokes of equal
-stage count to regions of at most 64 sinks, each ending in leaf buffers. Clock
-gates and clock taps form the sinks of the leaves. The cells are listed below.
+in the middle of the upper bank channel. At the root each clock group of the
+RTL (front, bank0 to bank7 and output) has its group gate, sg13g2_slgcp_1,
+followed by a driver buffer, and the always group has two matching buffers in
+their place. Each group's sinks form one branch, split into regions of at
+most 64 sinks, each ending in leaf buffers. Clock gate copies and clock taps
+form the sinks of the leaves. The cells are listed below.
 
 .. table:: Clock tree cells
 
-   =================================  =============================================================================================  ====================================================
-   Role                               Cell                                                                                           Setting
-   =================================  =============================================================================================  ====================================================
-   Trunk, root splitters, spokes      sg13g2_buf_16                                                                                  one stage every 400 um (CTS_STAGE_DISTANCE)
-   Leaf buffers                       sg13g2_buf_8                                                                                   at most 8 sinks
-   Clock gate copies                  sg13g2_slgcp_1                                                                                 at most 8 sinks and 22 fF
-   Taps for ungated flops and macros  sg13g2_buf_2                                                                                   at most 8 sinks and 22 fF, one tap a macro
-   Tap for ``out_clk``                sg13g2_buf_8                                                                                   10 um inside the core's east edge
-   Spoke balance                      sg13g2_buf_16, sg13g2_buf_4, sg13g2_dlygate4sd1_1, sg13g2_dlygate4sd2_1, sg13g2_dlygate4sd3_1  steps of the ladder, in that order
-   Output hold delay                  sg13g2_dlygate4sd3_1                                                                           one ahead of each ``out_valid`` and ``out_data`` pad
-   SPI clock mux branch               sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16                                                      tree builder, clusters of 8, 100 um
-   =================================  =============================================================================================  ====================================================
+   =================================  ===============================================================  ====================================================
+   Role                               Cell                                                             Setting
+   =================================  ===============================================================  ====================================================
+   Trunk, root splitters              sg13g2_buf_16                                                    one stage every 700 um (CTS_STAGE_DISTANCE)
+   Group gates                        sg13g2_slgcp_1                                                   from the RTL, at the root, test_mode opens them
+   Branch drivers, hubs and legs      sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16                        sized to the estimated load of each buffer
+   Leaf buffers                       sg13g2_buf_8                                                     at most 8 sinks
+   Clock gate copies                  sg13g2_slgcp_1                                                   at most 8 sinks and 22 fF
+   Taps for ungated flops and macros  sg13g2_buf_2                                                     at most 8 sinks and 22 fF, one tap a macro
+   Tap for ``out_clk``                sg13g2_buf_8                                                     10 um inside the core's east edge
+   Balance ladder                     sg13g2_buf_16 to sg13g2_buf_1, then sg13g2_dlygate4sd1_1 to sd3  steps limited by the load that each cell can drive
+   Output hold delay                  sg13g2_dlygate4sd3_1                                             one ahead of each ``out_valid`` and ``out_data`` pad
+   SPI clock mux branch               sg13g2_buf_4, sg13g2_buf_8, sg13g2_buf_16                        tree builder, clusters of 8, 100 um
+   =================================  ===============================================================  ====================================================
 
 6.2 Gate copies and taps
 ------------------------
@@ -551,41 +556,46 @@ The leaf load was 30 fF up to run 14. There, 51 flop clock pins behind gate
 copies reached 161.7 ps of slew at the typical corner once routed, against the
 limit of 150 ps, so the load was lowered to 22 fF.
 
-6.3 Trunk and spokes
---------------------
+6.3 Trunk and branches
+----------------------
 
 The root lies at the core's middle in x, in the first gap of more than 100 um
 between macro edges above the core centre, which is the upper bank channel.
 The trunk's first buffer stands 5 um inside the core's west edge at the root's
-height, and the trunk runs east along the channel to the root. It has one
-sg13g2_buf_16 for every 400 um, or part of it, of the distance from the pad to
-the root, spread evenly along its path. At the root, splitters of fanout eight
-feed the spokes.
+height, and the trunk runs east along the channel to the root, with one
+sg13g2_buf_16 for every 700 um of the distance from the pad to the root. At
+the root, splitters of fanout eight feed the group gates, the always
+branch, the ``out_clk`` spoke and the SPI clock mux spoke.
 
-The leaf sinks, other than the ``out_clk`` tap, are split into regions of at
-most 64 sinks by the same halving. Each region's driver stands on the sink
-nearest the region's centre, which is always a legal spot. A trunk or spoke
-buffer whose point falls inside a macro's 22 um margin moves to the macro's
-nearer upper or lower edge, since the channels run east and west. Every spoke
-gets the stage count of the longest one, so all regions are reached through
-the same number of buffers. Inside a region, an sg13g2_buf_8 leaf buffer
-drives each cluster of at most eight sinks.
+Each branch splits its regions into compact parts of at most six
+(CTS_BRANCH_FANOUT). A hub buffer stands one stage out on the way to each
+part and is shared by its regions. Each region then has a leg of its own,
+with as many stages as it takes to reach the common depth of all branches,
+so every region is reached through the same number of buffers. Each branch
+buffer is sized to its estimated load, at 0.2 fF for each um of wire and
+8 fF for each pin. A buffer whose point falls inside a macro's 22 um margin
+moves to the macro's upper or lower edge, the one on the way to the end of
+its chain. Inside a region, an sg13g2_buf_8 leaf buffer drives each cluster
+of at most eight sinks.
 
-The record of runs 6 to 8 gives a trunk of four stages to the root and 44
-regions with seven stages each. The trunk's routing layer is not constrained.
-It routes on Metal2 to Metal5 like every clock net.
+Stages stand 700 um apart. Wire delay over a stage is small next to a
+buffer's delay, so the stage count sets the insertion delay. At 400 um the
+group gate and its driver put the latest sink at 3.71 ns in run 20, at the
+placement estimate.
 
-6.4 Spoke balance
------------------
+6.4 Balance
+-----------
 
 Regions beside the root are reached over short hops and arrive ahead of those
 beyond the bank rows with the same stage count. Once clocks propagate, the
-stage steps each early spoke down a ladder of weaker buffers and delay cells,
-one inner stage a region and pass, until its latest sink comes within 0.05 ns
-(CTS_BALANCE_MARGIN) of the latest sink of the whole tree. A step that
-overshoots is taken back and closes its region. Parasitics are estimated again
-after every pass, since a swap left unestimated reads early. The balance runs
-for at most 24 passes.
+stage steps each early leg down a ladder of weaker buffers and delay cells,
+one stage a region and pass, until its latest sink comes within 0.05 ns
+(CTS_BALANCE_MARGIN) of the latest sink of the whole tree. A stage steps only
+to a cell that can drive its net, counted at 0.25 fF for each um of wire. A
+step that overshoots is taken back, and that stage stays where it is. A
+region whose stages can step no further gets a delay cell ahead of its leg,
+beside the leg's first stage. Parasitics are estimated again after every
+pass. The balance runs for at most 40 passes.
 
 6.5 Forwarded clock
 -------------------
@@ -611,10 +621,12 @@ delay is taken from the bus's setup margin at the slow corner.
 The tree builder makes only the branch behind the SPI clock mux
 (``u_core.u_clock_mux.u_cell``), which carries ``sck`` in operation and
 ``pclk`` in test mode. It uses clusters of eight, a cluster diameter of 100
-um, a buffer every 100 um and sg13g2_buf_16 at its root, and repairs its clock
-nets. The mux's ``pclk`` input is a sink of a ``pclk`` leaf like any gate or
-tap. The branch is not balanced to the ``pclk`` tree. In run 14 it arrived
-about 1 ns after the rest of the tree in shift mode, which left the
+um, a buffer every 100 um and sg13g2_buf_16 at its root. The mux takes
+``pclk`` from a spoke of its own. With the mux select held to ``pclk`` for the
+measurement, the mux input moves up its spoke while the SPI flops arrive
+after the rest of the tree, and the spoke steps down the ladder, or a delay
+cell goes ahead of the mux, while they arrive early. In run 14 the branch
+arrived about 1 ns after the rest of the tree in shift mode, which left the
 ``scan_en`` paths into three ``u_spi_sync.held_data`` registers 0.166 ns short
 of hold.
 
@@ -635,8 +647,16 @@ are listed below.
    12               balanced spokes, ``out_clk`` ahead, 30 fF leaves  estimated, routed database  3.007 ns   0.402 ns
    trial of run 14  as run 12, 22 fF leaves                           placement                   3.096 ns   0.474 ns
    15               as the trial, full pass                           estimated, routed database  2.846 ns   0.316 ns
+   21               clock groups, 700 um stages, routed trial         estimated, routed database  3.255 ns   0.353 ns
+   21               the same                                          extracted (sign-off)        4.571 ns   1.779 ns
    Limit                                                                                          3.5 ns     0.6 ns
    ===============  ================================================  ==========================  =========  ========
+
+Up to run 15 the check read placement estimates on the routed database. Run
+21 shows how far that can be from the extracted figure: the balance had put
+an sg13g2_buf_1 on a 700 um leg, which drove 385 fF once routed with 2.43 ns
+of slew. Run 21 added 1,805 gate copies, 38 taps, 9 hubs, 56 regions and 328
+leaf buffers.
 
 Run 12 added 1,345 gate copies, 21 taps and 295 leaf buffers, and the trial
 with 22 fF leaves 1,831, 27 and 337. Run 15 added 1,798 gate copies, 27
@@ -938,71 +958,101 @@ finished when run 10 was recorded.
 10. Hand-off views
 ==================
 
-The views and files that the flow produces for chip integration are listed
-below. Paths are in the build folder. ``make handoff`` runs
-``flow/scripts/7_handoff.tcl`` on the final database and collects its views
-in ``handoff/``.
+The views that the flow produces for chip integration are listed below.
+``make handoff`` runs ``flow/scripts/7_handoff.tcl`` on the final database
+and collects its views in ``handoff/`` of the build folder, with a manifest
+that names the run, the commit and the checksum of each view. Views are
+built, never committed.
 
 .. table:: Hand-off views
 
-   ======================  ================================================  ==============================  =========================================
-   View                    File                                              Written by                      State
-   ======================  ================================================  ==============================  =========================================
-   Layout                  ``6_final.gds``, ``handoff/keta_sfp.gds``         finishing stage                 written, with seal ring and fill
-   Database                ``6_final.odb``, ``handoff/keta_sfp.def``         finishing and hand-off stages   written
-   Netlist                 ``handoff/keta_sfp.v``                            hand-off stage                  written, without physical-only cells
-   Netlist with supplies   ``handoff/keta_sfp_power.v``                      hand-off stage                  written, with supply pins for LVS
-   Parasitics (SPEF)       ``handoff/keta_sfp.spef``                         hand-off stage                  one corner, from the kit's rules
-   Constraints             ``handoff/keta_sfp.sdc``                          copied from the repository      one file, mode chosen by ``SIGNOFF_MODE``
-   Synthesized netlist     ``1_synth.v``                                     synthesis                       written
-   Scan chains             ``reports/scan_chains.rpt``                       placement stage                 written
-   Layout pictures         ``reports/3_place.png``, ``reports/6_final.png``  placement and finishing stages  written
-   ======================  ================================================  ==============================  =========================================
+   ======================  ==============================================  ============================================
+   View                    File in ``handoff/``                            Notes
+   ======================  ==============================================  ============================================
+   Layout                  ``keta_sfp.gds``                                copy of the final GDS, seal ring and fill
+   Database                ``keta_sfp.def``                                final placement and routing
+   Abstract                ``keta_sfp.lef``                                written by write_abstract_lef
+   Netlist                 ``keta_sfp.v``                                  without physical-only cells
+   Netlist with supplies   ``keta_sfp_power.v``                            every cell, with supply pins
+   Parasitics              ``keta_sfp_<corner>.spef``                      slow, typical and fast, one session each
+   Timing models           ``keta_sfp_<corner>.lib``                       func mode, one session each
+   Constraints             ``keta_sfp_func.sdc`` and the shift and mbist   written for each mode
+   Manifest                ``MANIFEST``                                    run, commit, tool version, checksums
+   ======================  ==============================================  ============================================
 
-The kit's extraction rules describe one corner, so the hand-off SPEF is
-extracted once, with the cut resistances of the technology LEF. Sign-off
-extracts its own parasitics for each corner. Keta-SFP is a whole die, so no
-abstract or Liberty view of it is written. The ports are specified in the
-interface datasheet, section 2, and the timing at the board in the
-integration notes, sections 5 and 6. The pad order and the port budgets are
-in sections 2.2 and 5.3 above.
+The kit's extraction rules describe one nominal corner, and sign-off times
+every corner on that extraction, so each corner's SPEF is the same
+extraction written in that corner's own session. Each timing model is
+written in a session with one corner loaded, since with several loaded the
+fast view takes the slow corner's delays. The models leave out the SDC's
+driving cell, which the chip's own driver would otherwise count twice. The
+pin list of all 88 pads is ``doc/pin_list.rst``, generated from the final
+database by ``make pin_list``.
 
 ``make signoff`` rebuilds to the GDS and runs sign-off on it, the power check
 on the idle, partial-load and MBIST runs, and the project's own checks of
 power ratios, clock tree, clock gating share, TM2.bR spacing, reset states,
 scan shift and floorplan.
 
-11. Open points
+11. Results
+===========
+
+11.1 Power
+----------
+
+The core power of the routed trial of the grouped RTL (run 21) is listed
+below by group, at the slow corner, from sign-off's power check on the
+bench's workload, idle, partial and mbist runs. The SRAM column counts each
+access at the Liberty energy of the kit's SRAM models (section 1 of the
+record of runs 20 and 21), so all figures are estimates. Pad power on IOVDD
+is given apart.
+
+.. table:: Core power by group, run 21 (mW)
+
+   ============  =====  =====  ==========  =============  ==================  =======  ===========
+   Run           Core   Clock  Sequential  Combinational  SRAM (counted)      Pads     Share
+   ============  =====  =====  ==========  =============  ==================  =======  ===========
+   Full load     30.00  7.66   6.09        2.20           14.05               32.53    100%
+   Idle          1.26   1.01   0.19        0.01           0.04                10.18    4.2%
+   Partial load  8.87   5.16   2.45        0.79           0.47                10.18    29.6%
+   MBIST         16.97  3.11   0.52        0.38           12.97               10.18    56.6%
+   ============  =====  =====  ==========  =============  ==================  =======  ===========
+
+The limits are 15% at idle, 65% at partial load and 100% in MBIST. The
+clock network at idle is the trunk, the always branch and the leaf gates of
+the always group. At partial load the front group runs, and the floor keeps
+the calibration memory and the lanes still on empty pairs.
+
+11.2 Open results
+-----------------
+
+The static IR drop has not been measured on any layout, since run 15's ir
+check did not end. The SRAM enable check and the MBIST fault test run on the
+RTL, and MBIST on the final netlist passed in run 15's gate-level bench.
+
+12. Open points
 ===============
+
 
 The design is not signed off. The points below are open at hand-off.
 
-* Run 15 is the only full pass of the committed flow. It missed hold by
-  0.0065 ns on two ``scan_en`` endpoints of the SPI flops in shift mode at
-  the slow corner, the shift-mode port skew of the same flops (1.52 ns
-  against 1.2 ns), the supply connection of the output hold delay cells and
-  the fanout limit on two region drivers. The fixes of section 6 and
-  section 7 for these came after it. Run 18, a second pass with them,
-  passed the grid and clocks checks on its ECO database, but its final ECO
-  session left a hold miss of 0.118 ns on ``scan_en`` in shift mode and
-  stopped the flow before finishing.
-* Sign-off's electrical check stands in its pending list. Run 15 had 2 SRAM
-  input pins over slew and 6 pins over capacitance besides the fanout
-  misses above.
-* Idle and partial-load power miss their limits, at 38.2% and 78.8% of
-  full-load core power in run 15. The clock tree draws about 9.8 mW at every
-  load, because nothing gates it above the clock gate copies. Its spokes do
-  not share buffers, so each of the 43 regions has a chain of five
-  sg13g2_buf_16 stages of its own.
-* The ECO's own extraction still reads shift-mode hold into the SPI flops
-  about 0.05 ns better than sign-off.
+* No full pass covers the grouped RTL. Run 15 was the last full pass, on
+  the frozen RTL, and run 21 stopped at routing.
+* Run 21's tree read 4.571 ns of insertion delay and 1.779 ns of skew with
+  extracted parasitics, against 3.5 ns and 0.6 ns. The balance rules of
+  section 6.4 and the chain placement of section 6.3 came after it and have
+  not been routed. Branch wires of 700 um on Metal2 (about 2.5 ohm for each
+  um in the platform's wire model) may also need wider rules or the upper
+  layers.
+* Two drivers stayed over 300 fF after the ECO in run 19, because the ECO's
+  design-rule repair reads placement estimates.
 * The ECO's timing sessions do not time the typical corner.
 * Under make, setup at global route is repaired with a margin of 0.0 ns.
   Run 15's routed setup was 0.63 ns worse than the estimate there, and the
   ECO's setup repair made up the difference.
 * The clock trunk is not held to Metal5 as the specification's clock plan
-  describes (section 10 of the Keta-SFP specification). It routes on Metal2 to
-  Metal5.
+  describes (section 10 of the Keta-SFP specification). It routes on Metal2
+  to Metal5.
 
 The functional limits of the design, such as shared groups that reach beyond
 the 3x3 window, are listed in the README, section 6, and do not depend on the
