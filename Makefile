@@ -64,7 +64,7 @@ $(STAMP_DIR)/route.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/cts.md5 $(LOAD_FILES) flow/scripts/5_route.tcl)
 
 $(STAMP_DIR)/eco.md5: FORCE
-	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) flow/scripts/5_1_eco.tcl)
+	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) flow/scripts/5_1_eco.tcl flow/scripts/eco_electrical.tcl)
 
 $(STAMP_DIR)/finish.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/eco.md5 $(LOAD_FILES) $(wildcard flow/scripts/6_*.tcl flow/scripts/*.py))

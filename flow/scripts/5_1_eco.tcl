@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/eco_electrical.tcl
 
 set script_file [file normalize [info script]]
 set role        [env_or ECO_ROLE edit]
@@ -36,6 +37,12 @@ set macro_buffer       sg13g2_buf_4
 set repair_slew_margin 20
 set repair_cap_margin  25
 set filler_reach       10.0
+
+# Sign-off's slow corner read 12% more load than this stage's extraction
+# on run 18 (369 fF for 330 fF on the same net), so a driver is mended
+# once its extracted slew or load passes 85% of the limit.
+set electrical_share   0.85
+set split_buffer       sg13g2_buf_4
 
 # ----------------------------------------------------------------------
 # Macro inputs
@@ -126,15 +133,25 @@ proc design_repair {} {
 # Fill cells within reach of the given pins, taken out to make room for
 # delay cells
 proc remove_fillers_near {pin_names reach_um} {
-    set block [ord::get_db_block]
-    set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
-    set boxes {}
+    set points {}
     foreach name $pin_names {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             continue
         }
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend points [list $x $y]
+    }
+    return [remove_fillers_around $points $reach_um]
+}
+
+# Fill cells within reach of the given points, in database units
+proc remove_fillers_around {points reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach point $points {
+        lassign $point x y
         lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
     }
     set removed 0
@@ -262,6 +279,11 @@ if {$role eq "timing"} {
             continue
         }
         puts $output [format "electrical %s %s %s %s" $kind $name $value $limit]
+    }
+
+    # Drivers near their limits, mended on the extracted layout
+    foreach entry [pins_near_limits $::electrical_share] {
+        puts $output [format "near %s %s %s %s" {*}$entry]
     }
 
     # Macro inputs near their slew limit, since sign-off holds them to
@@ -555,6 +577,8 @@ set inserted     {}
 set skipped      {}
 set setup_added  {}
 set setup_sized  {}
+set mend_resized  {}
+set mend_buffered {}
 set current_db   $input_db
 set timing_now   $timing_before
 
@@ -622,11 +646,30 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # 330 fF that the first round had left.
     set electrical_now [expr {$round == 1 && [dict size $electrical_pins] > 0}]
 
-    if {[dict size $needs] == 0 && !$repair_now && !$electrical_now} {
+    # Drivers near their limits on the extracted layout, worst value of
+    # each pin over the corners and modes. These are mended in every
+    # round, since each round extracts its own edits afresh.
+    set near_limit {}
+    dict for {corner by_mode} $timing_now {
+        dict for {mode lines} $by_mode {
+            foreach line $lines {
+                if {[lindex $line 0] ne "near"} {
+                    continue
+                }
+                lassign $line - kind name value limit
+                if {![dict exists $near_limit $name] || [lindex [dict get $near_limit $name] 1] < $value} {
+                    dict set near_limit $name [list $kind $value $limit]
+                }
+            }
+        }
+    }
+    set mend_now [expr {[dict size $near_limit] > 0}]
+
+    if {[dict size $needs] == 0 && !$repair_now && !$electrical_now && !$mend_now} {
         break
     }
     puts "round $round: [dict size $needs] hold pins, setup misses in [llength $setup_misses] runs,\
-          [dict size $electrical_pins] pins over electrical limits"
+          [dict size $electrical_pins] pins over electrical limits, [dict size $near_limit] near them"
 
     # Setup room through each load pin, in every corner and mode. Where
     # setup is repaired below, the slow corner's room is read afresh
@@ -667,11 +710,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # minutes on the full layout. A round that only adds delay cells
     # takes out the fill cells around its pins alone.
     set step_start [clock seconds]
+    set all_fill_removed 0
     if {$routed} {
         if {$round == 1 || $repair_now || $electrical_now} {
             remove_fillers
+            set all_fill_removed 1
         } else {
-            set near_pins {}
+            set near_pins [near_limit_net_pins [dict keys $near_limit]]
             dict for {load_pin by_corner} $needs {
                 lappend near_pins [dict get $near $load_pin]
             }
@@ -705,7 +750,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     # Slew and capacitance
     # ------------------------------------------------------------------
 
-    if {$electrical_now} {
+    if {$electrical_now || $mend_now} {
         set step_start [clock seconds]
         if {$routed} {
             read_spef $spef_of($current_db)
@@ -714,11 +759,29 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
         set_dont_touch $held_nets
         set_dont_use $clocked_masters
-        set macro_buffers [buffer_macro_inputs $macro_slew_share $macro_buffer]
-        design_repair
+
+        # Drivers near their limits
+        set near_list {}
+        dict for {name entry} $near_limit {
+            lassign $entry kind value limit
+            lappend near_list [list $kind $name $value $limit]
+        }
+        lassign [mend_electrical $near_list $electrical_share $held_nets $clocked_masters $split_buffer] \
+            resized buffered left
+        lappend mend_resized {*}$resized
+        lappend mend_buffered {*}$buffered
+        foreach entry $left {
+            puts "round $round: not mended, $entry"
+        }
+        puts "round $round: [llength $resized] drivers sized up, [llength $buffered] loads split"
+
+        if {$electrical_now} {
+            set macro_buffers [buffer_macro_inputs $macro_slew_share $macro_buffer]
+            design_repair
+            puts "round $round: $macro_buffers macro input buffers"
+        }
         unset_dont_touch $held_nets
         unset_dont_use $clocked_masters
-        puts "round $round: $macro_buffers macro input buffers"
         report_usage "design repair round $round" $step_start
     }
 
@@ -850,6 +913,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
             global_connect
         }
         break
+    }
+
+    # A split buffer can stand away from every pin that the round knew
+    # before its edits, so a round that kept the fill also clears it
+    # around each new and resized cell.
+    if {$routed && !$all_fill_removed} {
+        set points {}
+        foreach inst $movable {
+            set box [$inst getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        puts "round $round: [remove_fillers_around $points $filler_reach] fill cells taken out around the edits"
     }
 
     # ------------------------------------------------------------------
@@ -996,6 +1071,14 @@ puts "delay cells inserted [llength $inserted]"
 foreach entry $inserted {
     puts [format "  %-16s %-22s %s" {*}$entry]
 }
+puts "drivers sized up for their limits [llength $mend_resized]"
+foreach entry $mend_resized {
+    puts [format "  %-48s %-16s to %s" {*}$entry]
+}
+puts "drivers whose far loads were split off [llength $mend_buffered]"
+foreach entry $mend_buffered {
+    puts [format "  %-48s %3d of %3d loads" {*}$entry]
+}
 puts "pins left unrepaired [llength $skipped]"
 foreach entry $skipped {
     puts "  $entry"
@@ -1014,6 +1097,20 @@ puts "pins over electrical limits or macro inputs over [expr {round($macro_slew_
 dict for {pin values} $electrical_left {
     puts [format "  %-12s %s  %s (limit %s)" {*}$pin {*}$values]
 }
+set near_left {}
+dict for {corner by_mode} $timing_now {
+    dict for {mode lines} $by_mode {
+        foreach line $lines {
+            if {[lindex $line 0] eq "near"} {
+                dict set near_left "[lindex $line 1] [lindex $line 2]" [lrange $line 3 4]
+            }
+        }
+    }
+}
+puts "pins over [expr {round($electrical_share * 100)}]% of their slew or capacitance limit [dict size $near_left]"
+dict for {pin values} $near_left {
+    puts [format "  %-12s %s  %s (limit %s)" {*}$pin {*}$values]
+}
 if {$routed} {
     puts "detailed route violations $violations"
     puts "antenna violations $antenna_nets"
@@ -1027,6 +1124,12 @@ report_usage "ECO stage" $session_start
 
 set hold_misses  {}
 set setup_misses {}
+set limit_misses {}
+dict for {pin values} $electrical_left {
+    if {[lindex $pin 0] in {slew capacitance}} {
+        lappend limit_misses [lindex $pin 1]
+    }
+}
 dict for {corner by_mode} $timing_now {
     dict for {mode lines} $by_mode {
         lassign [lrange [lindex $lines 0] 1 end] setup_wns setup_tns hold_wns hold_tns
@@ -1051,4 +1154,7 @@ if {!$final_session} {
 }
 if {$final_session && [llength $setup_misses] > 0} {
     error "setup still misses in [join $setup_misses {, }], see $report_file"
+}
+if {$final_session && [llength $limit_misses] > 0} {
+    error "[llength $limit_misses] pins still over their slew or capacitance limit, see $report_file"
 }
