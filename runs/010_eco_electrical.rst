@@ -3,9 +3,9 @@
 .. Scan enable tree, ECO electrical repair and metal fill
 .. ----------------------------------------------------------------------
 
-=================================================================
-Run 19: scan enable tree, ECO electrical repair and metal fill
-=================================================================
+======================================================================
+Runs 19 and 22: scan enable tree, ECO electrical repair and metal fill
+======================================================================
 
 
 1. Cause
@@ -94,13 +94,47 @@ The electrical check still reported these lines::
         u_core.u_mbist_ctrl.bist_enable[6]$_DFF_PN0_/Q 341.7 fF (at most 300)
    figures: period_ns=10 setup_slack_ns=0.42053 hold_slack_ns=0.015039
 
+3.1 Capacitance on the extracted view (run 22)
+----------------------------------------------
+
+The four capacitance misses of run 19 came from nets that the ECO's
+design-rule repair read on placement estimates. ``eco_electrical.tcl`` now
+lists every pin above 85% of its slew or capacitance limit on the extracted
+parasitics that the ECO already reads, in every round. The share is 85%,
+since sign-off's slow corner read 12% more on the same net than the ECO's
+extraction (368.9 fF against 330.0 fF). For each such net the driver is
+sized up to the weakest cell of its function that brings the net under 85%,
+checked on the extracted net. A register, a clock gate or a driver already
+at its strongest keeps its cell, and an sg13g2_buf_4 takes over the farther
+half of its loads. The final session fails if any pin stays over a limit.
+
+Run 22 took run 18's routed database through both ECO sessions with these
+scripts at six threads. The first session sized up 162 drivers, split 18
+nets and added 462 hold delay cells in 33 minutes. The second took two
+rounds in 47 minutes, the second round clearing fill only around its edits,
+and ended with no timing miss and no pin above 85%. Sign-off's slack and
+electrical checks then read the figures below.
+
+================================  ====================  ====================
+Item                              Run 19                Run 22
+================================  ====================  ====================
+Setup                             +0.421 ns             +0.429 ns
+Hold, shift, slow corner          +0.015 ns             +0.029 ns
+Hold, func, slow corner           +0.030 ns             +0.124 ns
+Hold, fast corner                 +0.033 ns             +0.035 ns
+Pins over slew                    0                     0
+Pins over capacitance, slow       4 (368.9 fF)          0
+Worst fanout                      8 of 8                4 of 8
+================================  ====================  ====================
+
 4. Open and unchecked
 =====================
 
-* Four capacitance misses remain on two drivers. The ECO's design-rule
-  repair works on placement estimates, which read these routed nets
-  below the limit.
-* The ECO's later rounds, which clear fill locally, have not run.
+* Run 22 is the only run of the ECO's later rounds, and it came to a
+  second round on its own, not from a forced case. A change that decides
+  every net before any edit came after it and ran on the first session's
+  input alone.
+* Each antenna pass reruns the whole detailed route, 12 to 16 minutes.
 * The fine fill ran on run 15's GDS alone. The main DRC decks and LVS have
   not run on a layout with it, and it adds about 36 minutes to finishing.
-* The run used run 18's layout of the RTL before the clock groups.
+* Runs 19 and 22 used run 18's layout of the RTL before the clock groups.
