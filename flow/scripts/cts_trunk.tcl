@@ -35,12 +35,20 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------
 
 # A point inside a macro or its halo moves to the nearer of the macro's
-# upper and lower edges, since the channels run east and west.
-proc legal_point {x y} {
+# upper and lower edges, since the channels run east and west. A stage of
+# a chain moves to the edge on the way to the chain's end instead: in the
+# first grouped trial two stages of a leg that crossed a bank row both
+# moved back to the row's upper edge and left one span of 830 um.
+proc legal_point {x y {toward ""}} {
     foreach box $::macro_boxes {
         if {$x > [$box xMin] - $::halo && $x < [$box xMax] + $::halo &&
             $y > [$box yMin] - $::halo && $y < [$box yMax] + $::halo} {
-            if {$y - [$box yMin] < [$box yMax] - $y} {
+            if {$toward ne ""} {
+                set lower [expr {[lindex $toward 1] < $y}]
+            } else {
+                set lower [expr {$y - [$box yMin] < [$box yMax] - $y}]
+            }
+            if {$lower} {
                 set y [expr {[$box yMin] - $::halo}]
             } else {
                 set y [expr {[$box yMax] + $::halo}]
@@ -52,7 +60,7 @@ proc legal_point {x y} {
     return [list [expr {int($x)}] [expr {int($y)}]]
 }
 
-proc trunk_buffer {name input_net x y {master ""}} {
+proc trunk_buffer {name input_net x y {master ""} {toward ""}} {
     if {$master eq ""} {
         set master $::trunk_master
     }
@@ -61,7 +69,7 @@ proc trunk_buffer {name input_net x y {master ""}} {
     [$buffer findITerm A] connect $input_net
     set net [odb::dbNet_create $block ${name}_clock]
     [$buffer findITerm X] connect $net
-    place_at $buffer [legal_point $x $y]
+    place_at $buffer [legal_point $x $y $toward]
     return $net
 }
 
@@ -82,7 +90,7 @@ proc buffer_chain {name input_net from to stages} {
             set x $x1
             set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $horizontal)}]
         }
-        set net [trunk_buffer ${name}_$k $net $x $y]
+        set net [trunk_buffer ${name}_$k $net $x $y "" $to]
     }
     return $net
 }
@@ -434,6 +442,54 @@ puts "SPI clock mux: $mux_stages stages from the root"
 set spoke_ladder   {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set balance_margin [env_or CTS_BALANCE_MARGIN 0.05]
 
+# A stage steps only to a cell that can drive its net. In the first trial
+# of the grouped tree a buf_1 took a 700 um leg: 385 fF once routed, 2.4 ns
+# of slew and 1.5 ns of delay that the placement estimate had not shown.
+# Loads count routed wire at 0.25 fF/um, and each cell's ceiling is below.
+set ladder_load_ff {
+    sg13g2_buf_16        1e9
+    sg13g2_buf_8         200
+    sg13g2_buf_4         100
+    sg13g2_buf_2         50
+    sg13g2_buf_1         25
+    sg13g2_dlygate4sd1_1 15
+    sg13g2_dlygate4sd2_1 15
+    sg13g2_dlygate4sd3_1 15
+}
+
+proc stage_load {inst} {
+    set output [$inst findITerm X]
+    lassign [sink_point $output] x0 y0
+    set load 0.0
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set load [expr {$load + 8.0 + 0.25 * [distance_um [list $x0 $y0] [sink_point $iterm]]}]
+        }
+    }
+    return $load
+}
+
+proc ladder_fits {inst level} {
+    return [expr {[stage_load $inst] <= [dict get $::ladder_load_ff [lindex $::spoke_ladder $level]]}]
+}
+
+# A region whose legs can step no further gets a delay cell ahead of its
+# first stage, beside it, where it drives that stage's input alone.
+proc add_delay_slot {region} {
+    set block [ord::get_db_block]
+    set first [$block findInst clock_region_${region}_1]
+    set input [$first findITerm A]
+    set slot [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] clock_region_${region}_0]
+    set net [odb::dbNet_create $block clock_region_${region}_0_clock]
+    [$slot findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$slot findITerm X] connect $net
+    lassign [$first getLocation] x y
+    place_at $slot [list $x $y]
+    return $slot
+}
+
 proc clock_driver {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -514,15 +570,23 @@ proc balance_spokes {} {
 
             # Step the inner stage that stands lowest on the ladder
             set choice ""
-            for {set k 1} {$k < [dict get $::region_stages $region]} {incr k} {
-                if {[dict exists $blocked $region,$k]} {
+            for {set k 0} {$k < [dict get $::region_stages $region]} {incr k} {
+                set stage [$block findInst clock_region_${region}_$k]
+                if {$stage eq "NULL" || [dict exists $blocked $region,$k]} {
                     continue
                 }
-                set level [lsearch $::spoke_ladder [[[$block findInst clock_region_${region}_$k] getMaster] getName]]
+                set level [lsearch $::spoke_ladder [[$stage getMaster] getName]]
                 if {$level >= 0 && $level < [llength $::spoke_ladder] - 1 &&
+                    [ladder_fits $stage [expr {$level + 1}]] &&
                     ($choice eq "" || $level < [lindex $choice 1])} {
                     set choice [list $k $level]
                 }
+            }
+            if {$choice eq "" && [$block findInst clock_region_${region}_0] eq "NULL"} {
+                set slot [add_delay_slot $region]
+                dict set steps $region [list $slot sg13g2_buf_4 0]
+                lappend stepped $region
+                continue
             }
             if {$choice eq ""} {
                 continue
@@ -562,8 +626,11 @@ proc balance_spokes {} {
         set arrival [latest_arrival $pins]
         if {$arrival < $tree_latest - 2 * $::balance_margin} {
             set masters {}
-            for {set k 1} {$k <= [dict get $::region_stages $region]} {incr k} {
-                lappend masters [[[$block findInst clock_region_${region}_$k] getMaster] getName]
+            for {set k 0} {$k <= [dict get $::region_stages $region]} {incr k} {
+                set stage [$block findInst clock_region_${region}_$k]
+                if {$stage ne "NULL"} {
+                    lappend masters [[$stage getMaster] getName]
+                }
             }
             puts [format "spoke balance: region %d early at %.3f ns, stages %s" $region $arrival $masters]
         }
@@ -720,7 +787,7 @@ proc balance_spi_mux {tree_latest margin} {
                 break
             }
             set level [lsearch $::spoke_ladder [[$buffer getMaster] getName]]
-            if {$level >= 0 && $level < [llength $::spoke_ladder] - 1} {
+            if {$level >= 0 && $level < [llength $::spoke_ladder] - 1 && [ladder_fits $buffer [expr {$level + 1}]]} {
                 set previous [lindex $::spoke_ladder $level]
                 $buffer swapMaster [[ord::get_db] findMaster [lindex $::spoke_ladder $level+1]]
                 estimate_parasitics -placement
@@ -735,6 +802,38 @@ proc balance_spi_mux {tree_latest margin} {
         }
         if {!$stepped} {
             break
+        }
+    }
+
+    # Still early: a delay cell beside the mux drives its pclk input alone
+    set slot_ladder {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    if {[latest_arrival $sinks] < $tree_latest - $margin} {
+        set slot [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $slot_ladder 0]] clock_spi_mux_0]
+        set net [odb::dbNet_create $block clock_spi_mux_0_clock]
+        [$slot findITerm A] connect [$mux_pin getNet]
+        $mux_pin disconnect
+        $mux_pin connect $net
+        [$slot findITerm X] connect $net
+        place_at $slot [[$block findInst u_core.u_clock_mux.u_cell] getLocation]
+        estimate_parasitics -placement
+        incr moves
+        if {[latest_arrival $sinks] > $tree_latest} {
+            $slot swapMaster [[ord::get_db] findMaster sg13g2_buf_2]
+            estimate_parasitics -placement
+        }
+        foreach master [lrange $slot_ladder 1 end] {
+            if {[latest_arrival $sinks] >= $tree_latest - $margin} {
+                break
+            }
+            set previous [[$slot getMaster] getName]
+            $slot swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            if {[latest_arrival $sinks] > $tree_latest} {
+                $slot swapMaster [[ord::get_db] findMaster $previous]
+                estimate_parasitics -placement
+                break
+            }
+            incr moves
         }
     }
 
