@@ -156,3 +156,41 @@ sign-off checks by their names in the sign-off report.
        of the synchronizer.
      - spi run (a transaction at the minimum ``spi_cs_n`` high time after a
        write, and one during a pending read), crossings check
+   * - G1
+     - The group enables left out each group's own last edge. A single list
+       record after idle would set ``out_valid`` and then stop the output
+       group's clock, so the record stayed on the bus while ``out_clk`` ran.
+       A histogram read of a sleeping bank would issue its read and stop
+       the edge that loads the read-data register.
+     - high
+     - Each group's enable also holds its own unfinished work (``clock_due``
+       of each unit): ``out_valid`` high for the output group, and a macro
+       read issued in the last cycle for each bank and for ``u_cal``. An RTL
+       assertion checks that no group's clock stops while a register in it
+       must change.
+     - idle run (a single list record after idle, records apart, the last
+       dump word, histogram reads of sleeping banks), mbist run (an MBIST
+       read of a sleeping bank), dump and shapes runs, the RTL assertion in
+       every run
+   * - G2
+     - The insertion-delay budget had no line for the leaf gate, and the far
+       sinks priced at the trunk's rate came to 3.9 to 4.6 ns.
+     - medium
+     - The budget starts from the measured delay to the latest sink, leaf
+       gate included, plus the group gate and its driver. The tree is judged
+       on its measured insertion delay before routing and again with
+       sign-off's extraction.
+     - clock tree check on the tree stage and the routed layout (runs 20 and
+       21: 3.380 ns at the tree, 4.571 ns routed and extracted, open),
+       sign-off's clocks check
+   * - G3
+     - With the tree gated, partial-load power could stay near its limit,
+       since the front end reads the calibration memory on every pair.
+     - medium
+     - SRAM power is counted by access, since the power engine counted bank
+       accesses at about one eighth of their energy. The front end rests on
+       pairs whose two raw heights lie below RAW_FLOOR, which resets to 0.
+     - power ratio check (run 21: partial load 29.6%), shapes run (a pair
+       with one raw height below and one above the floor, checked against
+       the model), partial run with the floor set as the integration notes
+       tell a host
