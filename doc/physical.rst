@@ -649,6 +649,7 @@ are listed below.
    15               as the trial, full pass                           estimated, routed database  2.846 ns   0.316 ns
    21               clock groups, 700 um stages, routed trial         estimated, routed database  3.255 ns   0.353 ns
    21               the same                                          extracted (sign-off)        4.571 ns   1.779 ns
+   23               load-limited balance, on run 21's placement       extracted (sign-off)        3.376 ns   0.645 ns
    Limit                                                                                          3.5 ns     0.6 ns
    ===============  ================================================  ==========================  =========  ========
 
@@ -1038,12 +1039,11 @@ The design is not signed off. The points below are open at hand-off.
 
 * No full pass covers the grouped RTL. Run 15 was the last full pass, on
   the frozen RTL, and run 21 stopped at routing.
-* Run 21's tree read 4.571 ns of insertion delay and 1.779 ns of skew with
-  extracted parasitics, against 3.5 ns and 0.6 ns. The balance rules of
-  section 6.4 and the chain placement of section 6.3 came after it and have
-  not been routed. Branch wires of 700 um on Metal2 (about 2.5 ohm for each
-  um in the platform's wire model) may also need wider rules or the upper
-  layers.
+* Run 23's tree read 3.376 ns of insertion delay and 0.645 ns of skew with
+  extracted parasitics, against 3.5 ns and 0.6 ns. The balance of section
+  6.4 judges on placement estimates, and its last steps are coarse. Branch
+  wires of 700 um on Metal2 (about 2.5 ohm for each um in the platform's
+  wire model) may also need wider rules or the upper layers.
 * Two drivers stayed over 300 fF after the ECO in run 19, because the ECO's
   design-rule repair reads placement estimates.
 * The ECO's timing sessions do not time the typical corner.

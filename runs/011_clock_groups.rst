@@ -3,9 +3,9 @@
 .. Clock groups, SRAM power by access and the power ratios
 .. ----------------------------------------------------------------------
 
-=====================================================================
-Runs 20 and 21: clock groups, SRAM power by access, power ratios
-=====================================================================
+=========================================================================
+Runs 20, 21 and 23: clock groups, SRAM power by access, power ratios
+=========================================================================
 
 
 1. Cause
@@ -115,6 +115,39 @@ Partial load   8.48       5.16     2.45         0.79             0.08    0.08
 MBIST          7.45       3.11     0.52         0.38             3.45    0.08
 =============  =========  =======  ===========  ===============  ======  =========
 
+3.4 Tree with the load-limited balance (run 23)
+-----------------------------------------------
+
+Run 21's extracted tree showed the cause in section 4 below. The balance
+now steps a stage only to a cell that can drive its net, puts a delay cell
+beside a leg's first stage where no stage may step further, and moves a
+chain stage that falls on a macro to the edge on the way to its chain's
+end. Run 23 built that tree (commit 6f3446a) on run 21's placement, routed
+it with eight threads in 46 minutes, and measured it with sign-off's
+extraction. The figures before and after are below.
+
+==================================  ====================  ====================
+Item                                Run 21                Run 23
+==================================  ====================  ====================
+Insertion delay, extracted          4.571 ns              3.376 ns
+Skew, extracted                     1.779 ns              0.645 ns
+Sinks at the placement estimate     3.115 to 3.565 ns     3.021 to 3.576 ns
+Regions left early by the balance   7                     15
+Standard cells after routing        30,682                30,761
+Setup after repair at global route  +0.072 ns             +0.142 ns
+==================================  ====================  ====================
+
+The check's lines on run 23 are the following::
+
+   flop                  5508     2.731     3.376
+   macro A_CLK              9     2.831     3.248
+   insertion delay        3.376     3.500    pass
+   skew                   0.645     0.600    FAIL
+
+The earliest sink is a bank 5 queue register at 2.731 ns and the latest a
+bank 7 read-data register at 3.376 ns. Fifteen regions stayed early in the
+balance, where the next step on the ladder would have overshot the target.
+
 4. Open and unchecked
 =====================
 
@@ -130,8 +163,10 @@ MBIST          7.45       3.11     0.52         0.38             3.45    0.08
   The check had read placement estimates on routed databases until then,
   which hid it, and run 15's figures of 2.846 ns and 0.316 ns were read the
   same way. The check now takes sign-off's extracted parasitics in
-  ``make checks``, and the ladder steps a stage only to a cell that can
-  drive its net, with a delay cell ahead of a leg's first stage where no
-  stage may step further.
+  ``make checks``. Run 23 (section 3.4) is the fix.
+* Run 23's skew of 0.645 ns is over the limit of 0.6 ns. The balance
+  judges on placement estimates, and the ladder's last steps are coarse.
+  Balancing on global-route parasitics, finer delay steps, and wider rules
+  on the long branch wires are not tried yet.
 * The power ratios come from the routed trial before ECO and finishing,
   with sign-off's power check alone.

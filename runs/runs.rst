@@ -43,6 +43,7 @@ are listed in section 2.
    20   3984320  clock tree      flow    n/a        n/a       n/a       n/a       n/a    n/a    n/a         4
    21   3984320  detailed route  flow    30,682     +0.072    0.00      n/a       0      0      641,031     7
    22   420692e  ECO on run 18   all     n/a        +0.429    0.00      +0.029    n/a    n/a    n/a         6
+   23   6f3446a  detailed route  flow    30,761     +0.142    0.00      n/a       0      0      644,290     8
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -50,9 +51,10 @@ cell area. Overflow is the global-route estimate after placement. Run 15
 started at commit 4eff70b and went on from its routed database at 5f0cb87.
 Runs 19 and 22 ran the ECO of commits a97c523 and 420692e on run 18's
 routed database, and their figures are sign-off's. Runs 20 and 21 ran in a trial checkout of commit
-3984320 whose placement used a draft of the scan enable tree. Run 21's
-slack is the flow's own after repair at global route, and its DRC column
-is the detailed router's count.
+3984320 whose placement used a draft of the scan enable tree, and run 23
+built the tree of commit 6f3446a on run 21's placement. The slack of runs
+21 and 23 is the flow's own after repair at global route, and their DRC
+column is the detailed router's count.
 
 2. Records
 ==========
@@ -70,5 +72,5 @@ The records below give cause, fix and the figures before and after.
 * Run 15: first full pass from RTL to sign-off, with runs 16 to 18,
   which check the fixes that followed it.
 * Runs 19 and 22: scan enable tree, ECO electrical repair and metal fill.
-* Runs 20 and 21: clock groups, SRAM power by access and the power
+* Runs 20, 21 and 23: clock groups, SRAM power by access and the power
   ratios.
