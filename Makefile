@@ -63,8 +63,11 @@ $(STAMP_DIR)/cts.md5: FORCE
 $(STAMP_DIR)/route.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/cts.md5 $(LOAD_FILES) flow/scripts/5_route.tcl)
 
+$(STAMP_DIR)/skew.md5: FORCE
+	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) flow/scripts/5_0_skew.tcl)
+
 $(STAMP_DIR)/eco.md5: FORCE
-	$(call stamp,$(STAMP_DIR)/route.md5 $(LOAD_FILES) flow/scripts/5_1_eco.tcl flow/scripts/eco_electrical.tcl)
+	$(call stamp,$(STAMP_DIR)/skew.md5 $(LOAD_FILES) flow/scripts/5_1_eco.tcl flow/scripts/eco_electrical.tcl)
 
 $(STAMP_DIR)/finish.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/eco.md5 $(LOAD_FILES) $(wildcard flow/scripts/6_*.tcl flow/scripts/*.py))
@@ -83,7 +86,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 
-.PHONY: all synth synth_report check_sdc early floorplan place cts route eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_flow
+.PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_flow
 
 all: finish
 
@@ -142,11 +145,16 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMP_DIR)/route.md5
 	$(OPENROAD) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
+# The clock regions are balanced again on the extracted routed layout,
+# ahead of the timing ECO, which then repairs hold against the final tree.
+$(BUILD_DIR)/5_0_skew.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/skew.md5
+	$(OPENROAD) flow/scripts/5_0_skew.tcl 2>&1 | tee $(LOG_DIR)/5_0_skew.log
+
 # The scripted ECO on the routed database mends what routing leaves, one
 # round a session. Each repairs setup where it misses and adds hold delay
 # cells, and the second fails the stage if either still misses.
-$(BUILD_DIR)/5_1_eco_1.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/eco.md5
-	ECO_INPUT=$(BUILD_DIR)/5_route.odb ECO_OUTPUT=$@ ECO_FINAL=0 \
+$(BUILD_DIR)/5_1_eco_1.odb: $(BUILD_DIR)/5_0_skew.odb $(STAMP_DIR)/eco.md5
+	ECO_INPUT=$(BUILD_DIR)/5_0_skew.odb ECO_OUTPUT=$@ ECO_FINAL=0 \
 	    $(OPENROAD) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco_1.log
 
 $(BUILD_DIR)/5_1_eco.odb: $(BUILD_DIR)/5_1_eco_1.odb
@@ -160,6 +168,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
 cts:       $(BUILD_DIR)/4_cts.odb
 route:     $(BUILD_DIR)/5_route.odb
+skew:      $(BUILD_DIR)/5_0_skew.odb
 eco:       $(BUILD_DIR)/5_1_eco.odb
 finish:    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 
@@ -208,14 +217,15 @@ POWER_CORES   ?= 3
 SIGNOFF_FLAGS ?=
 FINAL         = $(BUILD_DIR)/6_final
 
-.PHONY: signoff signoff_run power_runs checks
+.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks ir_map
 
 # The power runs take about 25 minutes each, so they run beside the full
-# sign-off run, whose own power check serves as the full-load figure.
+# sign-off run, whose own power check serves as the full-load figure. The
+# checks that read only the final layout and netlist run beside them too.
 signoff: finish
 	status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff_run power_runs || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory -j 3 signoff_run power_runs layout_checks || status=1; \
+	$(MAKE) --no-print-directory signoff_checks || status=1; \
 	exit $$status
 
 signoff_run:
@@ -231,21 +241,38 @@ power_runs:
 	done; \
 	exit $$status
 
-checks:
+checks: layout_checks signoff_checks
+
+# Checks on sign-off's own results: power ratios and the extracted tree
+signoff_checks:
 	status=0; \
 	python3 scripts/power_ratio.py --workload $(SIGNOFF_OUT)/keta_sfp --idle $(SIGNOFF_OUT)/power_idle \
 	    --partial $(SIGNOFF_OUT)/power_partial --mbist $(SIGNOFF_OUT)/power_mbist || status=1; \
 	DATABASE=$(FINAL).odb SPEF=$(SIGNOFF_OUT)/keta_sfp/parasitics/slow_1p08V_125C.spef \
 	    openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
+	exit $$status
+
+# Checks on the final layout and netlist alone
+layout_checks:
+	status=0; \
 	python3 scripts/gating_share.py $(FINAL).v || status=1; \
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(FINAL).gds || status=1; \
 	python3 tests/reset_x/run.py || status=1; \
 	python3 tests/reset_x/run.py $(FINAL).v || status=1; \
 	python3 tests/sram_enable/run.py || status=1; \
-	python3 tests/mbist_fault/run.py --jobs 3 --work $(abspath $(BUILD_DIR)/..)/mbist_fault || status=1; \
+	python3 tests/mbist_fault/run.py --jobs 2 --work $(abspath $(BUILD_DIR)/..)/mbist_fault || status=1; \
 	python3 tests/scan_shift/run.py $(FINAL).v --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
+
+# Drop maps of both rails from the sign-off run's IR tables
+IR_DIR = $(SIGNOFF_OUT)/keta_sfp/ir
+
+ir_map:
+	python3 scripts/ir_map.py --voltage $(IR_DIR)/VDD.voltage.csv --rail VDD --nominal 1.08 \
+	    --title "keta_sfp VDD" --output $(REPORT_DIR)/ir_VDD.png
+	python3 scripts/ir_map.py --voltage $(IR_DIR)/VSS.voltage.csv --rail VSS --nominal 0 --supply 1.08 \
+	    --title "keta_sfp VSS" --output $(REPORT_DIR)/ir_VSS.png
 
 clean:
 	rm -rf $(BUILD_DIR)
