@@ -35,6 +35,7 @@ stages are listed below in flow order.
    Placement and scan chains  ``place``      ``flow/scripts/3_place.tcl``, ``scan_stitch.tcl``                   ``3_place.odb``, ``3_place.def``
    Clock tree and repair      ``cts``        ``flow/scripts/4_cts.tcl``, ``cts_leaves.tcl``, ``cts_trunk.tcl``   ``4_1_tree.odb``, ``4_cts.odb``
    Routing                    ``route``      ``flow/scripts/5_route.tcl``                                        ``5_route.odb``
+   Clock region balance       ``skew``       ``flow/scripts/5_0_skew.tcl``                                       ``5_0_skew.odb``
    ECO, first session         ``eco``        ``flow/scripts/5_1_eco.tcl``                                        ``5_1_eco_1.odb``
    ECO, second session        ``eco``        ``flow/scripts/5_1_eco.tcl``                                        ``5_1_eco.odb``
    Finishing                  ``finish``     ``flow/scripts/6_finish.tcl``, ``seal_fill.py``, ``activ_fill.py``  ``6_final.odb``, ``.def``, ``.v``, ``.gds``
@@ -630,7 +631,31 @@ arrived about 1 ns after the rest of the tree in shift mode, which left the
 ``scan_en`` paths into three ``u_spi_sync.held_data`` registers 0.166 ns short
 of hold.
 
-6.7 Results
+6.7 Balance on the routed layout
+--------------------------------
+
+The balance of section 6.4 judges on placement estimates, which missed the
+extracted arrival of single regions by up to 0.41 ns in run 23. The skew
+stage therefore balances the region legs again once the layout is routed.
+It extracts the layout with the kit's rule file and the via resistances of
+the technology LEF, and writes the SPEF with a capacitance unit of 1.12 pF,
+which is how sign-off derives its slow corner from the nominal extraction.
+Every region is then timed at the slow corner in func mode.
+
+Each pass steps every open leg one step along the same ladder at once,
+times the tree once, and takes back each step that went the wrong way or
+past the target. A swapped cell keeps its routed wire, so the timing read
+before the swap holds after it. In the first round, legs whose latest sink
+lies more than 0.12 ns above the median step up the ladder, and then every
+leg more than 0.06 ns (SKEW_BALANCE_MARGIN) below the latest sink of the
+tree steps down. A leg with no step left gets a delay cell ahead of its
+first stage. The steps are applied again under the incremental global
+route, only the resized cells may move, and the nets at them are routed
+again. While the extracted skew is over 0.45 ns (SKEW_GOAL), a second
+round trims the legs at either end of the spread. The stage fails if
+routing leaves a violation or an antenna net.
+
+6.8 Results
 -----------
 
 The project's clock tree check measures insertion delay and skew at the slow
@@ -650,6 +675,7 @@ are listed below.
    21               clock groups, 700 um stages, routed trial         estimated, routed database  3.255 ns   0.353 ns
    21               the same                                          extracted (sign-off)        4.571 ns   1.779 ns
    23               load-limited balance, on run 21's placement       extracted (sign-off)        3.376 ns   0.645 ns
+   24               run 23 after the skew stage's two rounds          extracted (skew stage)      3.309 ns   0.431 ns
    Limit                                                                                          3.5 ns     0.6 ns
    ===============  ================================================  ==========================  =========  ========
 

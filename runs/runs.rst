@@ -44,6 +44,7 @@ are listed in section 2.
    21   3984320  detailed route  flow    30,682     +0.072    0.00      n/a       0      0      641,031     7
    22   420692e  ECO on run 18   all     n/a        +0.429    0.00      +0.029    n/a    n/a    n/a         6
    23   6f3446a  detailed route  flow    30,761     +0.142    0.00      n/a       0      0      644,290     8
+   24   46bf199  skew stage      func    n/a        n/a       n/a       n/a       n/a    0      n/a         4
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -54,7 +55,8 @@ routed database, and their figures are sign-off's. Runs 20 and 21 ran in a trial
 3984320 whose placement used a draft of the scan enable tree, and run 23
 built the tree of commit 6f3446a on run 21's placement. The slack of runs
 21 and 23 is the flow's own after repair at global route, and their DRC
-column is the detailed router's count.
+column is the detailed router's count. Run 24 ran the skew stage on run
+23's routed database.
 
 2. Records
 ==========
@@ -74,3 +76,4 @@ The records below give cause, fix and the figures before and after.
 * Runs 19 and 22: scan enable tree, ECO electrical repair and metal fill.
 * Runs 20, 21 and 23: clock groups, SRAM power by access and the power
   ratios.
+* Run 24: clock region balance on the extracted routed layout.
