@@ -173,6 +173,37 @@ proc remove_fillers_around {points reach_um} {
 }
 
 # ----------------------------------------------------------------------
+# Corner parasitics
+# ----------------------------------------------------------------------
+
+# Sign-off times each corner on the nominal extraction with the
+# capacitance unit set to 1.12 pF at the slow corner and 0.88 pF at the
+# fast one. Read at 1 pF, run 25's ECO saw +0.616 ns of setup where
+# sign-off found -0.085 ns on long nets driven by small repeaters, and
+# hold at the fast corner read kinder than sign-off's. Each corner
+# therefore reads a copy with sign-off's unit.
+set capacitance_units {slow 1.12 fast 0.88}
+
+proc corner_spef {spef corner} {
+    return [file rootname $spef]_$corner.spef
+}
+
+proc write_corner_spefs {spef} {
+    set input [open $spef]
+    set text [read $input]
+    close $input
+    dict for {corner unit} $::capacitance_units {
+        set scaled $text
+        if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $unit PF" scaled]} {
+            error "no capacitance unit line of 1 PF in $spef"
+        }
+        set output [open [corner_spef $spef $corner] w]
+        puts -nonewline $output $scaled
+        close $output
+    }
+}
+
+# ----------------------------------------------------------------------
 # Extraction session
 # ----------------------------------------------------------------------
 
@@ -185,6 +216,7 @@ if {$role eq "extract"} {
     define_process_corner -ext_model_index 0 $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $::env(ECO_SPEF)
+    write_corner_spefs $::env(ECO_SPEF)
     exit
 }
 
@@ -224,7 +256,7 @@ if {$role eq "timing"} {
     set ::clock_tree_built 1
     read_constraints
     if {$::env(ECO_SPEF) ne ""} {
-        read_spef $::env(ECO_SPEF)
+        read_spef [corner_spef $::env(ECO_SPEF) $corner]
     } else {
         estimate_parasitics -placement
     }
@@ -753,7 +785,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     if {$electrical_now || $mend_now} {
         set step_start [clock seconds]
         if {$routed} {
-            read_spef $spef_of($current_db)
+            read_spef [corner_spef $spef_of($current_db) slow]
         } else {
             estimate_parasitics -placement
         }
@@ -791,7 +823,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
     if {$repair_now} {
         if {$routed} {
-            read_spef $spef_of($current_db)
+            read_spef [corner_spef $spef_of($current_db) slow]
         } else {
             estimate_parasitics -placement
         }
