@@ -22,9 +22,11 @@ set corner_names {
     fast fast_1p32V_m40C
 }
 
-# The kit's extraction rules hold the nominal corner alone, and sign-off
-# times every corner on that one extraction. Each corner's SPEF is that
-# same extraction, written in the corner's own session.
+# The kit's extraction rules hold the nominal corner alone. Sign-off times
+# each corner on that one extraction with the capacitance unit set to
+# 1.12 pF at the slow corner and 0.88 pF at the fast one, and each corner's
+# SPEF here carries the same unit.
+set capacitance_units {slow 1.12 typ 1 fast 0.88}
 
 # The SRAM fast views are named for -55 C and stand in for -40 C.
 proc corner_libs {corner} {
@@ -59,6 +61,17 @@ if {$role eq "corner"} {
     define_process_corner -ext_model_index 0 $rcx_rules
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $handoff_dir/keta_sfp_$name.spef
+
+    set spef_file $handoff_dir/keta_sfp_$name.spef
+    set input [open $spef_file]
+    set text [read $input]
+    close $input
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $capacitance_units $corner] PF" text]} {
+        error "no capacitance unit line of 1 PF in $spef_file"
+    }
+    set output [open $spef_file w]
+    puts -nonewline $output $text
+    close $output
 
     # The model is written in functional mode. A driving cell on the
     # inputs would be counted into every arc of the model and again by the
