@@ -676,6 +676,7 @@ are listed below.
    21               the same                                          extracted (sign-off)        4.571 ns   1.779 ns
    23               load-limited balance, on run 21's placement       extracted (sign-off)        3.376 ns   0.645 ns
    24               run 23 after the skew stage's two rounds          extracted (skew stage)      3.309 ns   0.431 ns
+   25               closing pass, final layout                        extracted (sign-off)        3.318 ns   0.452 ns
    Limit                                                                                          3.5 ns     0.6 ns
    ===============  ================================================  ==========================  =========  ========
 
@@ -1027,51 +1028,77 @@ scan shift and floorplan.
 11.1 Power
 ----------
 
-The core power of the routed trial of the grouped RTL (run 21) is listed
-below by group, at the slow corner, from sign-off's power check on the
-bench's workload, idle, partial and mbist runs. The SRAM column counts each
-access at the Liberty energy of the kit's SRAM models (section 1 of the
-record of runs 20 and 21), so all figures are estimates. Pad power on IOVDD
-is given apart.
+The core power of run 25's final layout is listed below by group, at the
+slow corner, from sign-off's power check on the bench's workload, idle,
+partial and mbist runs. The SRAM column counts each access at the Liberty
+energy of the kit's SRAM models, so all figures are estimates. Pad power
+on IOVDD is given apart.
 
-.. table:: Core power by group, run 21 (mW)
+.. table:: Core power by group, run 25 (mW)
 
    ============  =====  =====  ==========  =============  ==================  =======  ===========
    Run           Core   Clock  Sequential  Combinational  SRAM (counted)      Pads     Share
    ============  =====  =====  ==========  =============  ==================  =======  ===========
-   Full load     30.00  7.66   6.09        2.20           14.05               32.53    100%
+   Full load     30.08  7.70   6.08        2.25           14.05               32.52    100%
    Idle          1.26   1.01   0.19        0.01           0.04                10.18    4.2%
-   Partial load  8.87   5.16   2.45        0.79           0.47                10.18    29.6%
-   MBIST         16.97  3.11   0.52        0.38           12.97               10.18    56.6%
+   Partial load  8.89   5.18   2.45        0.80           0.47                10.18    29.6%
+   MBIST         16.99  3.14   0.51        0.37           12.97               10.18    56.5%
    ============  =====  =====  ==========  =============  ==================  =======  ===========
 
 The limits are 15% at idle, 65% at partial load and 100% in MBIST. The
 clock network at idle is the trunk, the always branch and the leaf gates of
 the always group. At partial load the front group runs, and the floor keeps
-the calibration memory and the lanes still on empty pairs.
+the calibration memory and the lanes still on empty pairs. The full-load
+figure comes from a power run of its own on the final database, with the
+same configuration as the sign-off run.
 
-11.2 Open results
------------------
+11.2 Static IR drop
+-------------------
 
-The static IR drop has not been measured on any layout, since run 15's ir
-check did not end. The SRAM enable check and the MBIST fault test run on the
-RTL, and MBIST on the final netlist passed in run 15's gate-level bench.
+Sign-off's IR check solves the static drop of VDD and VSS at the power of
+its own power check on the workload, with ideal supplies at the six pin
+shapes of each rail on TopMetal2 at the pads. The results of run 25 are
+below. The drop grows linearly with the current, so the figure at 1.25
+times full-load power is the measured one scaled by 1.25. Sign-off's power
+check weighs bank accesses at about one eighth of their Liberty energy,
+and counted by access the core power is 1.33 times higher, which would
+take the worse rail to about 0.49%.
+
+.. table:: Static IR drop, run 25
+
+   ======  ==============  ==============  ==================  =======
+   Rail    Worst drop      Mean drop       At 1.25 x power     Limit
+   ======  ==============  ==============  ==================  =======
+   VDD     3.97 mV, 0.37%  1.66 mV, 0.15%  4.96 mV, 0.46%      1.6%
+   VSS     3.69 mV, 0.34%  1.90 mV, 0.18%  4.61 mV, 0.43%      1.6%
+   ======  ==============  ==============  ==================  =======
+
+The worst drop of both rails lies in the north-west of the core, around
+x = 1,000 um to 1,100 um and y = 2,580 um, where the pixel path is densest
+and farthest from the supply pads. ``scripts/ir_map.py`` draws the map of
+each rail, and ``runs/run25_ir_VDD.png`` is the map of VDD.
+
+11.3 MBIST
+----------
+
+MBIST runs March C- on all nine macros at once. The bench's mbist run
+passes on the RTL and, in sign-off's gate-level check, on the final
+netlist. The MBIST fault test runs the MBIST on the RTL with a model of
+the SRAM macro that holds a stuck bit or a stuck address line, one macro
+at a time, and requires ``mbist_fail`` and the result register to name
+that macro. It passes all 18 cases and a clean run.
 
 12. Open points
 ===============
 
-
 The design is not signed off. The points below are open at hand-off.
 
-* No full pass covers the grouped RTL. Run 15 was the last full pass, on
-  the frozen RTL, and run 21 stopped at routing.
-* Run 23's tree read 3.376 ns of insertion delay and 0.645 ns of skew with
-  extracted parasitics, against 3.5 ns and 0.6 ns. The balance of section
-  6.4 judges on placement estimates, and its last steps are coarse. Branch
-  wires of 700 um on Metal2 (about 2.5 ohm for each um in the platform's
-  wire model) may also need wider rules or the upper layers.
-* Two drivers stayed over 300 fF after the ECO in run 19, because the ECO's
-  design-rule repair reads placement estimates.
+* Run 25 missed setup by 0.085 ns on one path at the slow corner, from
+  ``u_spi_sync.request_address[7]`` to ``u_clock_groups.bank_enable[5]``.
+  The ECO timed its slow corner at a capacitance unit of 1 pF where
+  sign-off uses 1.12 pF. Commit 678d819 gives the ECO sign-off's units,
+  and run 26 repeats the ECO and finishing with it. No sign-off run covers
+  run 26 yet.
 * The ECO's timing sessions do not time the typical corner.
 * Under make, setup at global route is repaired with a margin of 0.0 ns.
   Run 15's routed setup was 0.63 ns worse than the estimate there, and the
@@ -1079,6 +1106,9 @@ The design is not signed off. The points below are open at hand-off.
 * The clock trunk is not held to Metal5 as the specification's clock plan
   describes (section 10 of the Keta-SFP specification). It routes on Metal2
   to Metal5.
+* The skew stage's first round costs about 30 minutes of routing, half of
+  it an antenna round that takes out and puts back about 600,000 fill
+  cells.
 
 The functional limits of the design, such as shared groups that reach beyond
 the 3x3 window, are listed in the README, section 6, and do not depend on the

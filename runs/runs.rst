@@ -45,6 +45,8 @@ are listed in section 2.
    22   420692e  ECO on run 18   all     n/a        +0.429    0.00      +0.029    n/a    n/a    n/a         6
    23   6f3446a  detailed route  flow    30,761     +0.142    0.00      n/a       0      0      644,290     8
    24   46bf199  skew stage      func    n/a        n/a       n/a       n/a       n/a    0      n/a         4
+   25   039a2fb  sign-off        all     31,231     -0.085    -0.085    +0.047    0      open   651,689     8, 12
+   26   678d819  ECO             all     n/a        n/a       n/a       n/a       n/a    n/a    n/a         4
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -56,7 +58,10 @@ routed database, and their figures are sign-off's. Runs 20 and 21 ran in a trial
 built the tree of commit 6f3446a on run 21's placement. The slack of runs
 21 and 23 is the flow's own after repair at global route, and their DRC
 column is the detailed router's count. Run 24 ran the skew stage on run
-23's routed database.
+23's routed database. Run 25 is the closing pass from a fresh clone, with
+8 threads to routing and 12 from the ECO on, and its DRC check had not
+ended when the table was written. Run 26 repeats run 25's ECO and
+finishing with commit 678d819 and was still running.
 
 2. Records
 ==========
@@ -77,3 +82,5 @@ The records below give cause, fix and the figures before and after.
 * Runs 20, 21 and 23: clock groups, SRAM power by access and the power
   ratios.
 * Run 24: clock region balance on the extracted routed layout.
+* Runs 25 and 26: closing pass of the grouped RTL, and the ECO with
+  sign-off's capacitance units.
