@@ -1096,9 +1096,11 @@ The design is not signed off. The points below are open at hand-off.
 * Run 25 missed setup by 0.085 ns on one path at the slow corner, from
   ``u_spi_sync.request_address[7]`` to ``u_clock_groups.bank_enable[5]``.
   The ECO timed its slow corner at a capacitance unit of 1 pF where
-  sign-off uses 1.12 pF. Commit 678d819 gives the ECO sign-off's units,
-  and run 26 repeats the ECO and finishing with it. No sign-off run covers
-  run 26 yet.
+  sign-off uses 1.12 pF. Commit 678d819 gives the ECO sign-off's units.
+  Run 26 repeated the ECO with it and stopped in the last session's second
+  round at DPL-0036, where one hold delay cell found no legal site with
+  the fill taken out only 10 um around it. No sign-off run covers a layout
+  built with that commit.
 * The ECO's timing sessions do not time the typical corner.
 * Under make, setup at global route is repaired with a margin of 0.0 ns.
   Run 15's routed setup was 0.63 ns worse than the estimate there, and the

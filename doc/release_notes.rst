@@ -73,8 +73,10 @@ The open items are listed below. The README gives the full list.
 * The setup miss of run 25. The ECO timed its slow corner at a capacitance
   unit of 1 pF where sign-off uses 1.12 pF, and read the path at
   +0.616 ns. Commit 678d819 gives the ECO sign-off's units at the slow and
-  fast corners, and run 26 repeats the ECO and finishing with it. No
-  sign-off run covers run 26 yet.
+  fast corners. Run 26 repeated the ECO with it and met setup and hold on
+  the ECO's own timing after one round, but stopped in a second round at
+  a legalisation failure (DPL-0036). No sign-off run covers a layout built
+  with that commit.
 * The DRC result of run 25.
 * The release run, one ``make signoff`` from a fresh clone at the release
   commit, has not been made. The release commit differs from run 25's in

@@ -185,8 +185,25 @@ runs the ECO and finishing of that commit on run 25's skew stage database
 in a clone with a build folder of its own, at NUM_CORES=4, beside run 25's
 sign-off. In its first session the ECO now sees the setup miss in func and
 mbist at the slow corner and 414 hold pins, where run 25's saw 345.
-Run 26 was still in its ECO when this record was written, and its
-figures are left to its own record.
+Its first session ended with setup at +0.407 ns at the slow corner. Its
+second session's first round placed 104 hold delay cells and ended, on the
+ECO's own timing with sign-off's units, at the figures below::
+
+   func   slow    setup +0.4054   hold +0.1148
+   func   fast    setup +3.0336   hold +0.0319
+   shift  slow    setup +2.8851   hold +0.1148
+
+Hold at the fast corner was under the ECO's margin of 0.08 ns on one pin,
+so a second round placed one more delay cell. Its legalisation failed::
+
+   [INFO DPL-0035]  eco_hold_10516375
+   [ERROR DPL-0036] Detailed placement failed.
+
+A round after the first takes the fill out only within 10 um of its edits
+and locks every other cell, and the one new cell found no legal site
+there. The stage stopped, so run 26 has no final database. Its first
+round's database (``5_1_eco/round1.odb`` of the session) meets setup and
+hold on the ECO's own timing, and no sign-off run has read it.
 
 Commit dc19f3e writes the hand-off SPEF of each corner with sign-off's
 unit too, and the views of run 25 were written again with it.
@@ -201,7 +218,10 @@ unit too, and the views of run 25 were written again with it.
   count, and the others no marker. The extra sets 0 and 4 were still
   running after 80 minutes.
 * The setup miss of run 25 stands in the pending list until a sign-off
-  run covers run 26.
+  run covers a layout built with commit 678d819.
+* Run 26 stopped in the ECO's last session at DPL-0036. A later round
+  should take out more fill, or all of it, when the legalisation of its
+  few cells fails.
 * The first ECO session of run 25 saw 345 hold pins at the ECO's own
   margin of 0.08 ns, and sign-off found hold at +0.047 ns at the fast
   corner. With sign-off's units the ECO reads the fast corner 12% lighter

@@ -46,7 +46,7 @@ are listed in section 2.
    23   6f3446a  detailed route  flow    30,761     +0.142    0.00      n/a       0      0      644,290     8
    24   46bf199  skew stage      func    n/a        n/a       n/a       n/a       n/a    0      n/a         4
    25   039a2fb  sign-off        all     31,231     -0.085    -0.085    +0.047    0      open   651,689     8, 12
-   26   678d819  ECO             all     n/a        n/a       n/a       n/a       n/a    n/a    n/a         4
+   26   678d819  ECO session 2   all     n/a        +0.405    0.00      +0.032    n/a    0      n/a         4
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -60,8 +60,9 @@ built the tree of commit 6f3446a on run 21's placement. The slack of runs
 column is the detailed router's count. Run 24 ran the skew stage on run
 23's routed database. Run 25 is the closing pass from a fresh clone, with
 8 threads to routing and 12 from the ECO on, and its DRC check had not
-ended when the table was written. Run 26 repeats run 25's ECO and
-finishing with commit 678d819 and was still running.
+ended when the table was written. Run 26 repeated run 25's ECO with
+commit 678d819. Its figures are the ECO's own after the first round of its
+last session, which stopped in its second round at DPL-0036.
 
 2. Records
 ==========
