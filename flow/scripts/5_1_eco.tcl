@@ -606,6 +606,7 @@ report_usage "timing before" $step_start
 set violations   0
 set antenna_nets 0
 set inserted     {}
+set hold_index   0
 set skipped      {}
 set setup_added  {}
 set setup_sized  {}
@@ -912,15 +913,23 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         set x [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
         set y [expr {[lindex $location 2] / double([$block getDbUnitsPerMicron])}]
         foreach master $chosen {
-            set index [expr {[llength $inserted] + 1}]
-            set name  eco_hold_$index
+
+            # The last session counts on from the cells of the first, since
+            # a name that is taken leaves the new cell unrenamed and the
+            # chain would grow in front of the older cell.
+            incr hold_index
+            while {[$block findInst eco_hold_$hold_index] ne "NULL" || [$block findNet eco_hold_net_$hold_index] ne "NULL"} {
+                incr hold_index
+            }
+            set name eco_hold_$hold_index
             insert_buffer -buffer_cell $master -load_pins $target -location [list $x $y] \
-                -buffer_name $name -net_name eco_hold_net_$index
+                -buffer_name $name -net_name eco_hold_net_$hold_index
 
             # insert_buffer appends a serial number to both names
             set cell [[driver_of [[sta::sta_to_db_pin $target] getNet]] getInst]
-            $cell rename $name
-            [[$cell findITerm X] getNet] rename eco_hold_net_$index
+            if {![$cell rename $name] || ![[[$cell findITerm X] getNet] rename eco_hold_net_$hold_index]} {
+                error "delay cell [$cell getName] not renamed to $name"
+            }
             lappend new_cells $cell
             lappend inserted [list $name $master $load_pin]
             set target [get_pins $name/A]
@@ -976,13 +985,34 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         }
         set status [$inst getPlacementStatus]
         if {$status in {PLACED}} {
-            lappend held $inst
+            lappend held [$inst getName]
             $inst setPlacementStatus LOCKED
         }
     }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
+    # A delay cell for a macro pin starts inside the macro's 20 um halo,
+    # beyond the fill that a later round clears. Run 26 stopped there
+    # with DPL-0036, so a failed legalisation clears wider and tries again.
+    set reaches [expr {$all_fill_removed ? {} : {40.0 all}}]
+    while {[catch {detailed_placement} message]} {
+        if {[llength $reaches] == 0} {
+            error "detailed placement: $message"
+        }
+        set reach [lindex $reaches 0]
+        set reaches [lrange $reaches 1 end]
+        if {$reach eq "all"} {
+            remove_fillers
+            puts "round $round: all fill cells taken out, legalising again"
+        } else {
+            puts "round $round: [remove_fillers_around $points $reach] fill cells within $reach um taken out, legalising again"
+        }
+    }
+
+    # Held by name, since a retry may have taken out held fill cells
+    foreach name $held {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
     }
     check_placement
 
