@@ -606,7 +606,6 @@ report_usage "timing before" $step_start
 set violations   0
 set antenna_nets 0
 set inserted     {}
-set hold_index   0
 set skipped      {}
 set setup_added  {}
 set setup_sized  {}
@@ -913,23 +912,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         set x [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
         set y [expr {[lindex $location 2] / double([$block getDbUnitsPerMicron])}]
         foreach master $chosen {
-
-            # The last session counts on from the cells of the first, since
-            # a name that is taken leaves the new cell unrenamed and the
-            # chain would grow in front of the older cell.
-            incr hold_index
-            while {[$block findInst eco_hold_$hold_index] ne "NULL" || [$block findNet eco_hold_net_$hold_index] ne "NULL"} {
-                incr hold_index
-            }
-            set name eco_hold_$hold_index
             insert_buffer -buffer_cell $master -load_pins $target -location [list $x $y] \
-                -buffer_name $name -net_name eco_hold_net_$hold_index
+                -buffer_name eco_hold_ -net_name eco_hold_net_
 
-            # insert_buffer appends a serial number to both names
+            # insert_buffer appends a serial number to both names. The
+            # cell keeps it, since the detailed router of a later round
+            # still knows a renamed cell by its first name (DRT-0297).
             set cell [[driver_of [[sta::sta_to_db_pin $target] getNet]] getInst]
-            if {![$cell rename $name] || ![[[$cell findITerm X] getNet] rename eco_hold_net_$hold_index]} {
-                error "delay cell [$cell getName] not renamed to $name"
-            }
+            set name [$cell getName]
             lappend new_cells $cell
             lappend inserted [list $name $master $load_pin]
             set target [get_pins $name/A]
