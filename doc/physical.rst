@@ -820,12 +820,16 @@ through a sign-off run.
 8.1 Sessions
 ------------
 
-The ECO mends on the routed database what routing leaves. It runs one round in
-each of two sessions, because in run 13 a second round in the same session
+The ECO mends on the routed database what routing and the skew stage leave.
+It runs in two sessions, because in run 13 a second round in the same session
 stalled for over half an hour removing fill cells. The first session reads
-``5_route.odb`` and writes ``5_1_eco_1.odb``. The second reads that and writes
-``5_1_eco.odb``, and only the second fails the stage on a timing miss. Each
-session repairs in the repair mode at the slow corner.
+``5_0_skew.odb``, runs one round and writes ``5_1_eco_1.odb``. The second
+reads that and writes ``5_1_eco.odb``, and only the second fails the stage on
+a timing miss. The second session may take up to three rounds. A round after
+the first mends only hold endpoints left under half the margin and drivers
+near their limits, and it takes out only the fill cells within 10 um of its
+pins and its new cells. Each session repairs in the repair mode at the slow
+corner.
 
 8.2 Timing sessions
 -------------------
@@ -856,9 +860,10 @@ and the margin covers those nets.
 8.4 Hold delay chains
 ---------------------
 
-Every hold endpoint with less than 0.06 ns of slack gets a chain of delay
-cells. The chain is chosen for 0.05 ns more hold than that, so its delay must
-reach 0.11 ns less the slack, at every corner where the endpoint is short,
+Every hold endpoint with less than 0.08 ns of slack gets a chain of delay
+cells. The margin is the gap by which sign-off had read hold worse than the
+ECO before both used the same capacitance units. The chain is chosen for
+0.05 ns more hold than that, so its delay must reach 0.13 ns less the slack, at every corner where the endpoint is short,
 because chains have delayed less than the table shows. The chain goes on the
 register's own pin, or on the first load after the launching register where
 the endpoint is an output port, and it is placed at the register. The lightest
@@ -880,14 +885,20 @@ and heaviest load.
 The nine chains, from the lightest, are sd1, sd2, sd3, sd3 with sd1, sd3 with
 sd2, two sd3, two sd3 with sd2, three sd3 and four sd3, where sd1 stands for
 sg13g2_dlygate4sd1_1 and so on. A pin on a clock net, or one for which no
-chain fits, is reported and left.
+chain fits, is reported and left. Delay cells keep the serial names that
+``insert_buffer`` gives them (``eco_hold_`` and a number), since the detailed
+router of a later round still knows a renamed cell by its first name
+(DRT-0297 in run 27).
 
 8.5 Legal placement and incremental route
 -----------------------------------------
 
 Before the edits the fill cells are removed and an incremental global route is
 opened. The new and resized cells are legalised with every other instance
-locked, and the others are set back to placed afterwards. Every net whose
+locked, and the others are set back to placed afterwards. A delay cell for a
+macro pin starts inside the macro's 20 um halo, beyond the fill that a later
+round clears, so a failed legalisation (DPL-0036) takes out the fill within
+40 um of the edits and tries again, and then all fill. Every net whose
 pins, masters or places differ from the layout before the edits loses its
 wiring and is routed again by the incremental global route and the detailed
 router, after the fill cells are placed again. Where the router finds a pin
