@@ -924,6 +924,8 @@ are listed below, with the worst figures over all modes and both corners.
    11   hold only, 134 delay cells                   the stage's own timing  -1.633 ns  +0.001 ns
    13   setup repair and 191 delay cells, one round  the stage's own timing  +0.900 ns  -0.167 ns
    14   database of run 13                           sign-off                +0.159 ns  -0.166 ns
+   25   two sessions, 389 delay cells, 1 pF units    sign-off                -0.085 ns  +0.047 ns
+   27   two sessions, 519 delay cells, sign-off's    sign-off                +0.412 ns  +0.050 ns
    ===  ===========================================  ======================  =========  =========
 
 In run 13 the setup repair added 119 buffers and resized 320 cells, and the
@@ -933,8 +935,11 @@ corner, eight A_BM pins of bank 5 at -0.037 ns at the fast corner, and the
 ``scan_en`` paths of section 6.6 at -0.166 ns in ``shift``. It also found 30
 pins over slew and 19 over capacitance at the slow corner, among them
 repeaters from the ECO's repair that drove 461 fF and 407 fF against 300 fF.
-The two sessions and the 0.06 ns hold margin were introduced after run 14 and
-have not been run yet.
+The two sessions and the hold margin were introduced after run 14. Run 25
+timed both corners at a capacitance unit of 1 pF and read its one setup
+miss at +0.616 ns. Run 27 times the slow corner at 1.12 pF and the fast
+corner at 0.88 pF as sign-off does, and its last figures equal sign-off's
+to the picosecond.
 
 9. Finishing
 ============
@@ -1039,20 +1044,20 @@ scan shift and floorplan.
 11.1 Power
 ----------
 
-The core power of run 25's final layout is listed below by group, at the
+The core power of run 27's final layout is listed below by group, at the
 slow corner, from sign-off's power check on the bench's workload, idle,
 partial and mbist runs. The SRAM column counts each access at the Liberty
 energy of the kit's SRAM models, so all figures are estimates. Pad power
 on IOVDD is given apart.
 
-.. table:: Core power by group, run 25 (mW)
+.. table:: Core power by group, run 27 (mW)
 
    ============  =====  =====  ==========  =============  ==================  =======  ===========
    Run           Core   Clock  Sequential  Combinational  SRAM (counted)      Pads     Share
    ============  =====  =====  ==========  =============  ==================  =======  ===========
-   Full load     30.08  7.70   6.08        2.25           14.05               32.52    100%
-   Idle          1.26   1.01   0.19        0.01           0.04                10.18    4.2%
-   Partial load  8.89   5.18   2.45        0.80           0.47                10.18    29.6%
+   Full load     30.10  7.70   6.08        2.26           14.05               32.52    100%
+   Idle          1.25   1.01   0.19        0.01           0.04                10.18    4.2%
+   Partial load  8.89   5.17   2.45        0.80           0.47                10.18    29.5%
    MBIST         16.99  3.14   0.51        0.37           12.97               10.18    56.5%
    ============  =====  =====  ==========  =============  ==================  =======  ===========
 
@@ -1068,14 +1073,14 @@ same configuration as the sign-off run.
 
 Sign-off's IR check solves the static drop of VDD and VSS at the power of
 its own power check on the workload, with ideal supplies at the six pin
-shapes of each rail on TopMetal2 at the pads. The results of run 25 are
-below. The drop grows linearly with the current, so the figure at 1.25
+shapes of each rail on TopMetal2 at the pads. The results of run 27 are
+below, and equal run 25's to the digits that the check logs. The drop grows linearly with the current, so the figure at 1.25
 times full-load power is the measured one scaled by 1.25. Sign-off's power
 check weighs bank accesses at about one eighth of their Liberty energy,
 and counted by access the core power is 1.33 times higher, which would
 take the worse rail to about 0.49%.
 
-.. table:: Static IR drop, run 25
+.. table:: Static IR drop, run 27
 
    ======  ==============  ==============  ==================  =======
    Rail    Worst drop      Mean drop       At 1.25 x power     Limit
@@ -1087,7 +1092,7 @@ take the worse rail to about 0.49%.
 The worst drop of both rails lies in the north-west of the core, around
 x = 1,000 um to 1,100 um and y = 2,580 um, where the pixel path is densest
 and farthest from the supply pads. ``scripts/ir_map.py`` draws the map of
-each rail, and ``runs/run25_ir_VDD.png`` is the map of VDD.
+each rail, and ``runs/run27_ir_VDD.png`` is the map of VDD.
 
 11.3 MBIST
 ----------
@@ -1104,14 +1109,8 @@ that macro. It passes all 18 cases and a clean run.
 
 The design is not signed off. The points below are open at hand-off.
 
-* Run 25 missed setup by 0.085 ns on one path at the slow corner, from
-  ``u_spi_sync.request_address[7]`` to ``u_clock_groups.bank_enable[5]``.
-  The ECO timed its slow corner at a capacitance unit of 1 pF where
-  sign-off uses 1.12 pF. Commit 678d819 gives the ECO sign-off's units.
-  Run 26 repeated the ECO with it and stopped in the last session's second
-  round at DPL-0036, where one hold delay cell found no legal site with
-  the fill taken out only 10 um around it. No sign-off run covers a layout
-  built with that commit.
+* Sign-off's DRC check of run 27 had not ended when this was written
+  (section 1 of the README gives its state).
 * The ECO's timing sessions do not time the typical corner.
 * Under make, setup at global route is repaired with a margin of 0.0 ns.
   Run 15's routed setup was 0.63 ns worse than the estimate there, and the

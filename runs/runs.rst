@@ -47,6 +47,7 @@ are listed in section 2.
    24   46bf199  skew stage      func    n/a        n/a       n/a       n/a       n/a    0      n/a         4
    25   039a2fb  sign-off        all     31,231     -0.085    -0.085    +0.047    0      open   651,689     8, 12
    26   678d819  ECO session 2   all     n/a        +0.405    0.00      +0.032    n/a    0      n/a         4
+   27   e1fe906  sign-off        all     31,365     +0.412    0.00      +0.050    0      open   653,815     10, 12
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -62,7 +63,11 @@ column is the detailed router's count. Run 24 ran the skew stage on run
 8 threads to routing and 12 from the ECO on, and its DRC check had not
 ended when the table was written. Run 26 repeated run 25's ECO with
 commit 678d819. Its figures are the ECO's own after the first round of its
-last session, which stopped in its second round at DPL-0036.
+last session, which stopped in its second round at DPL-0036. Run 27 went
+on from run 26's skew stage database with the ECO of commits f71bc9e and
+073313d and ran sign-off at commit e1fe906, with 10 threads to the ECO and
+finishing and 12 to sign-off. Its DRC column gives the state at the time
+of writing, which section 3 of its record states.
 
 2. Records
 ==========
@@ -85,3 +90,4 @@ The records below give cause, fix and the figures before and after.
 * Run 24: clock region balance on the extracted routed layout.
 * Runs 25 and 26: closing pass of the grouped RTL, and the ECO with
   sign-off's capacitance units.
+* Run 27: closing ECO with sign-off's units, and its sign-off.

@@ -53,6 +53,18 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ----------------------------------------------------------------------
+# Layout decks
+# ----------------------------------------------------------------------
+
+# The kit's extra rule sets are left out, as sign-off leaves them out of a
+# release of over 10,000 cells. On run 25's GDS the first of them, 181
+# rules from NW.a to LBE.f that run flat on one thread, had not ended
+# after more than four hours, which would take a sign-off run past five.
+# The main, density, well, front-end and back-end rules all run.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
