@@ -182,8 +182,9 @@ sign-off checks by their names in the sign-off report.
        sign-off's extraction.
      - clock tree check on the tree stage and the routed layout (runs 20 and
        21: 3.380 ns at the tree, 4.571 ns routed and extracted; run 25 after
-       the skew stage: 3.318 ns and 0.452 ns extracted, pass), sign-off's
-       clocks check (run 25: 21 of 21)
+       the skew stage: 3.318 ns and 0.452 ns extracted, pass; run 27: 3.311 ns
+       and 0.455 ns, pass), sign-off's clocks check (runs 25 and 27: 21 of
+       21)
    * - G3
      - With the tree gated, partial-load power could stay near its limit,
        since the front end reads the calibration memory on every pair.
@@ -191,7 +192,7 @@ sign-off checks by their names in the sign-off report.
      - SRAM power is counted by access, since the power engine counted bank
        accesses at about one eighth of their energy. The front end rests on
        pairs whose two raw heights lie below RAW_FLOOR, which resets to 0.
-     - power ratio check (runs 21 and 25: partial load 29.6%), shapes run (a pair
+     - power ratio check (runs 21 and 25: partial load 29.6%; run 27: 29.5%), shapes run (a pair
        with one raw height below and one above the floor, checked against
        the model), partial run with the floor set as the integration notes
        tell a host

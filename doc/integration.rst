@@ -430,25 +430,25 @@ each memory in turn, and each is reported in exactly that memory's bit.
 =========
 
 The core power of the chip in its main cases is listed below. The figures
-come from run 25, the final layout, at the slow corner with the activity of
+come from run 27, the final layout, at the slow corner with the activity of
 the named testbench runs. They rest on the kit's SRAM Liberty, with each
 SRAM access counted at its Liberty energy, and are estimates. Pad power on
 IOVDD depends on the board loads and is given apart.
 
-.. table:: Power at the slow corner (run 25)
+.. table:: Power at the slow corner (run 27)
 
    ===================================  =======================================  ==========  ==========  =================
    Case                                 Activity                                 Core (mW)   Share       Limit
    ===================================  =======================================  ==========  ==========  =================
-   full load                            continuous frames, list mode on          30.08       100%
-   idle                                 ``pclk`` running, no frames              1.26        4.2%        at most 15%
-   partial load                         full frame rate, 1% occupancy, no list   8.89        29.6%       at most 65%
+   full load                            continuous frames, list mode on          30.10       100%
+   idle                                 ``pclk`` running, no frames              1.25        4.2%        at most 15%
+   partial load                         full frame rate, 1% occupancy, no list   8.89        29.5%       at most 65%
    memory self-test                     MBIST run                                16.99       56.5%       at most 100%
    pad supply at full load              IOVDD, 10 pF on every output             32.52
    ===================================  =======================================  ==========  ==========  =================
 
 The static IR drop is held to 2% per rail at 1.25 times full-load power, fed
-from the six VDD and six VSS pads of section 2.2. Run 25 gave 0.37% on VDD
+from the six VDD and six VSS pads of section 2.2. Run 27 gave 0.37% on VDD
 and 0.34% on VSS at sign-off's full-load power.
 
 11. Known limits

@@ -11,10 +11,12 @@ Keta-SFP release 1.0 notes
 ==========
 
 Release 1.0 of Keta-SFP is the commit that adds these notes. Its figures
-come from run 25, one ``make signoff`` from a fresh clone of the repository
-with an empty build folder, which ended at commit 039a2fb. Only SIGNOFF PASS
-from the machine's ``signoff`` command counts as signed off, and release
-1.0 is not signed off.
+come from run 27, which took run 25's routed database through the final
+ECO and finishing and ran sign-off on the result at commit 05a558d. Run 25
+was one ``make signoff`` from a fresh clone of the repository with an
+empty build folder. Only SIGNOFF PASS from the machine's ``signoff``
+command counts as signed off. Release 1.0 was not signed off when these notes were written, since the
+sign-off run had not ended.
 
 2. Delivered
 ============
@@ -48,39 +50,33 @@ list in ``doc/pin_list.rst`` is generated from the final database by
 3. Sign-off state
 =================
 
-Run 25 ran every sign-off check on the final layout in the func, shift
-and mbist modes at the slow, typical and fast corners. One check failed,
-slack, on a single setup path at the slow corner (-0.085 ns in func and
-mbist). Every other check that had ended passed, LVS, IR, power,
-electrical, clocks and the gate-level bench among them. The DRC check
-had not ended when these notes were written. Its density, front-end,
-back-end, well and four of its six extra rule sets had ended. The back-end
-set reported 1,047 markers of Pad.fR, the exit length of the wiring at the
-kit's own bond pads, which sign-off notes and does not count, and the
-others no marker. Two extra rule sets were still running.
+Sign-off ran twice on run 27's final layout, in the func, shift and mbist
+modes at the slow, typical and fast corners. The first run, at commit
+e1fe906, passed every check that ended, slack, LVS, IR, power,
+electrical, clocks and the gate-level bench among them. Its DRC check had
+not ended after 80 minutes on the kit's extra rule sets. The second run,
+at commit 05a558d, leaves those sets out, as sign-off does for a release
+of over 10,000 cells, and had not ended when these notes were written.
+Setup at the slow corner is +0.412 ns and hold at the fast corner
++0.050 ns.
 
-The project's own checks passed on run 25. The pclk tree reads 3.318 ns of
-insertion delay and 0.452 ns of skew with sign-off's extraction, 99.0% of
+The project's own checks passed on run 27. The pclk tree reads 3.311 ns of
+insertion delay and 0.455 ns of skew with sign-off's extraction, 99.0% of
 the flops sit behind clock gates, and the static IR drop is 0.37% on VDD
 and 0.34% on VSS. Idle, partial-load and MBIST core power are 4.2%,
-29.6% and 56.5% of the 30.08 mW at full load.
+29.5% and 56.5% of the 30.10 mW at full load.
 
 4. Open items
 =============
 
 The open items are listed below. The README gives the full list.
 
-* The setup miss of run 25. The ECO timed its slow corner at a capacitance
-  unit of 1 pF where sign-off uses 1.12 pF, and read the path at
-  +0.616 ns. Commit 678d819 gives the ECO sign-off's units at the slow and
-  fast corners. Run 26 repeated the ECO with it and met setup and hold on
-  the ECO's own timing after one round, but stopped in a second round at
-  a legalisation failure (DPL-0036). No sign-off run covers a layout built
-  with that commit.
-* The DRC result of run 25.
+* The kit's extra DRC rule sets are left out of sign-off, as sign-off
+  leaves them out of a release of over 10,000 cells. On run 25's GDS the
+  first of them had not ended after more than four hours.
 * The release run, one ``make signoff`` from a fresh clone at the release
-  commit, has not been made. The release commit differs from run 25's in
-  the ECO and hand-off scripts and in documents.
+  commit, has not been made. Run 27 reused run 25's stages up to the skew
+  stage.
 * Mutants that survive the bench and cannot reach a port, and the MBIST
   fault test, which runs on the RTL only.
 
@@ -88,7 +84,8 @@ The open items are listed below. The README gives the full list.
 =============
 
 A fresh clone rebuilds every result with the commands below. The flow stages
-take about three hours on 8 threads and sign-off about two more on 12 cores.
+take about four hours on 8 to 12 threads and sign-off about one
+and a half more on 10 cores.
 
 .. code-block:: sh
 

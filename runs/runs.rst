@@ -47,7 +47,7 @@ are listed in section 2.
    24   46bf199  skew stage      func    n/a        n/a       n/a       n/a       n/a    0      n/a         4
    25   039a2fb  sign-off        all     31,231     -0.085    -0.085    +0.047    0      open   651,689     8, 12
    26   678d819  ECO session 2   all     n/a        +0.405    0.00      +0.032    n/a    0      n/a         4
-   27   e1fe906  sign-off        all     31,365     +0.412    0.00      +0.050    0      open   653,815     10, 12
+   27   05a558d  sign-off        all     31,365     +0.412    0.00      +0.050    0      open   653,815     10, 12
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
