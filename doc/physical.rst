@@ -1107,10 +1107,12 @@ that macro. It passes all 18 cases and a clean run.
 12. Open points
 ===============
 
-The design is not signed off. The points below are open at hand-off.
+Run 27's sign-off at commit 05a558d ended in SIGNOFF PASS. The points
+below are open at hand-off.
 
-* Sign-off's DRC check of run 27 had not ended when this was written
-  (section 1 of the README gives its state).
+* Sign-off leaves the kit's extra DRC rule sets out, as it does for a
+  release of over 10,000 cells. On run 25's GDS the first of them had not
+  ended after five hours.
 * The ECO's timing sessions do not time the typical corner.
 * Under make, setup at global route is repaired with a margin of 0.0 ns.
   Run 15's routed setup was 0.63 ns worse than the estimate there, and the

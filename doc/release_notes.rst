@@ -15,8 +15,7 @@ come from run 27, which took run 25's routed database through the final
 ECO and finishing and ran sign-off on the result at commit 05a558d. Run 25
 was one ``make signoff`` from a fresh clone of the repository with an
 empty build folder. Only SIGNOFF PASS from the machine's ``signoff``
-command counts as signed off. Release 1.0 was not signed off when these notes were written, since the
-sign-off run had not ended.
+command counts as signed off. Release 1.0 is signed off: run 27's sign-off ended in SIGNOFF PASS.
 
 2. Delivered
 ============
@@ -56,7 +55,10 @@ e1fe906, passed every check that ended, slack, LVS, IR, power,
 electrical, clocks and the gate-level bench among them. Its DRC check had
 not ended after 80 minutes on the kit's extra rule sets. The second run,
 at commit 05a558d, leaves those sets out, as sign-off does for a release
-of over 10,000 cells, and had not ended when these notes were written.
+of over 10,000 cells, and ended in SIGNOFF PASS with 29 checks passed and
+the pending list empty. Its DRC check found no marker and noted, without
+counting them, the 1,047 Pad.fR markers where the kit's bond pads meet
+their I/O cells.
 Setup at the slow corner is +0.412 ns and hold at the fast corner
 +0.050 ns.
 

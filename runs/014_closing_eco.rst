@@ -128,8 +128,52 @@ thread, was started again on run 25's GDS in a DRC run of its own (its own
 ``--out``) at the start of this work, and it had not ended after more than
 four hours. Commit 05a558d therefore leaves the extra sets out, as sign-off
 leaves them out of a release of over 10,000 cells, and the second sign-off
-run used it. Every check of the second run that had ended
-when this was written passed, and its DRC check was running.
+run used it. It ended in SIGNOFF PASS::
+
+   SIGNOFF PASS keta_sfp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its checks are below, in the order in which they ended.
+
+===========  ======  ==========  =======
+Check        Result  Items       Seconds
+===========  ======  ==========  =======
+lock         pass    2 of 2            0
+design       pass    14 of 14          2
+size         pass    2 of 2            9
+structure    pass    6 of 6           38
+equiv        pass    6 of 6           57
+bench        pass    16 of 16        135
+crossings    pass    12 of 12        151
+coverage     pass    3 of 3          361
+antenna      pass    1 of 1          462
+placement    pass    3 of 3          478
+parasitics   pass    3 of 3          498
+electrical   pass    28 of 28        501
+grid         pass    11 of 11        510
+slack        pass    60 of 60        515
+corners      pass    15 of 15        595
+clocks       pass    21 of 21        871
+constrained  pass    26 of 26        872
+exceptions   pass    3 of 3          873
+sdc          pass    30 of 30        875
+routing      pass    6 of 6         1004
+macros       pass    11 of 11       1764
+gatesim      pass    24 of 24       1858
+power        pass    4 of 4         1935
+rtl          pass    6 of 6         2106
+mutants      pass    2 of 2         2108
+ir           pass    2 of 2         2184
+lvs          pass    25 of 25       3216
+drc          pass    3 of 3         4282
+goals        pass    3 of 3            0
+===========  ======  ==========  =======
+
+The DRC check ran the main, density, front-end, back-end and well rules,
+found no marker and noted the 1,047 Pad.fR markers where the kit's bond
+pads meet their I/O cells, which it does not count::
+
+   note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   note: not counted: 1047 markers inside black boxes, where a bond pad meets its I/O cell
 
 Sign-off's worst slack in each mode is below. It equals the ECO's own
 timing to the picosecond.
@@ -203,6 +247,9 @@ Insertion delay, extracted            3.318 ns          3.311 ns
 Skew, extracted                       0.452 ns          0.455 ns
 Standard cells                        31,231            31,365
 Full-load core power, counted         30.08 mW          30.10 mW
+DRC, main and density rules           no marker         no marker
+DRC, extra rule sets                  not ended         left out
+Sign-off verdict                      no verdict        SIGNOFF PASS
 ====================================  ================  ================
 
 5. Not checked
