@@ -262,6 +262,7 @@ layout_checks:
 	python3 tests/sram_enable/run.py || status=1; \
 	python3 tests/sram_enable/run.py $(FINAL).v --jobs 2 || status=1; \
 	python3 tests/mbist_fault/run.py --jobs 2 --work $(abspath $(BUILD_DIR)/..)/mbist_fault || status=1; \
+	python3 tests/mbist_fault/run.py $(FINAL).v --jobs 2 --work $(abspath $(BUILD_DIR)/..)/mbist_fault_netlist || status=1; \
 	python3 tests/scan_shift/run.py $(FINAL).v --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status

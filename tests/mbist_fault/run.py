@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import importlib.util
 import json
 import os
 import re
@@ -32,6 +33,18 @@ BANK_INDEX = re.compile(r"bank_slice\D{0,4}(\d+)")
 def fail(message):
     print(f"mbist_fault: FAIL: {message}")
     sys.exit(1)
+
+
+def load_sram_enable():
+    path = os.path.join(ROOT, "tests", "sram_enable", "run.py")
+    if not os.path.isfile(path):
+        fail(f"{path} not found")
+    spec = importlib.util.spec_from_file_location("sram_enable_run", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    # Its failures print under this run's name
+    module.fail = fail
+    return module
 
 
 def result_bit(scope, words):
@@ -170,13 +183,17 @@ def main():
     stdcell_model = os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
     primitive_model = os.path.join(kit, "sg13g2_stdcell", "verilog", "sg13g2_udp.v")
     io_model = os.path.join(kit, "sg13g2_io", "verilog", "sg13g2_io.v")
+    liberty = os.path.join(kit, "sg13g2_stdcell", "lib", "sg13g2_stdcell_slow_1p08V_125C.lib")
     fault_model = os.path.join(HERE, "sram_fault_model.sv")
     bench = os.path.join(HERE, f"{TOP}.sv")
-    for path in (stdcell_model, primitive_model, io_model, fault_model, bench):
+    cell_files = [liberty] if arguments.netlist else [stdcell_model, primitive_model]
+    for path in (*cell_files, io_model, fault_model, bench):
         if not os.path.isfile(path):
             fail(f"{path} not found")
-    if shutil.which("verilator") is None:
-        fail("verilator is not on PATH")
+    tools = ["verilator"] + (["yosys"] if arguments.netlist else [])
+    for tool in tools:
+        if shutil.which(tool) is None:
+            fail(f"{tool} is not on PATH")
 
     kind = "netlist" if arguments.netlist else "rtl"
     work = os.path.abspath(arguments.work or os.path.join(ROOT, "build", "mbist_fault", kind))
@@ -187,16 +204,33 @@ def main():
         netlist = os.path.abspath(arguments.netlist)
         if not os.path.isfile(netlist):
             fail(f"netlist {netlist} not found")
-        sources = [netlist]
         with open(netlist, encoding="utf-8", errors="replace") as handle:
             text = handle.read()
 
-        # The pad ring adds bond pads, which the kit gives no Verilog model.
-        if re.search(r"^\s*bondpad_70x70\s", text, flags=re.M):
-            bond_pad = os.path.join(work, "bondpad_70x70.v")
-            with open(bond_pad, "w", encoding="utf-8") as model:
-                model.write("module bondpad_70x70 (inout pad);\nendmodule\n")
-            sources.append(bond_pad)
+        # Cell instances without pins, such as supply pads and filler or
+        # corner cells, are dropped from a copy as in the SRAM enable check.
+        sram_enable = load_sram_enable()
+        text, removed = sram_enable.UNCONNECTED_INSTANCE.subn("", text)
+        netlist_copy = os.path.join(work, "netlist.v")
+        with open(netlist_copy, "w", encoding="utf-8") as handle:
+            handle.write(f"// Written by tests/mbist_fault/run.py from {netlist}\n")
+            handle.write(f"// without its {removed} unconnected cell instances\n")
+            handle.write(text)
+
+        # The kit's cell models do not simulate the netlist in Verilator,
+        # so the cells run on functional models that Yosys writes from the
+        # slow Liberty. The kit's pad models and the fault model are kept.
+        cell_models = sram_enable.write_cell_models(work, liberty)
+        models = cell_models + [io_model, fault_model]
+        modelled = set()
+        for model in models:
+            with open(model, encoding="utf-8", errors="replace") as handle:
+                modelled.update(sram_enable.MODULE_NAME.findall(handle.read()))
+        cells = set(sram_enable.CELL_INSTANCE.findall(text)) - {"module"}
+        missing = sorted(cells - modelled)
+        if missing:
+            fail(f"no model for {len(missing)} cells of the netlist: {', '.join(missing[:10])}")
+        sources = [netlist_copy]
     else:
         with open(os.path.join(ROOT, "design.json"), encoding="utf-8") as handle:
             design = json.load(handle)
@@ -204,18 +238,19 @@ def main():
         for path in sources:
             if not os.path.isfile(path):
                 fail(f"RTL file {path} not found")
+        models = [primitive_model, stdcell_model, io_model, fault_model]
 
     # Build
     # An RTL run is short and the C++ compile is most of its time, so the
-    # RTL model is compiled without optimization. A netlist run takes over
-    # five minutes that way, so the netlist model is optimized.
+    # RTL model is compiled without optimization. A netlist run is about
+    # five times slower that way, so the netlist model is optimized.
     objects = os.path.join(work, "obj")
     timeout = RUN_TIMEOUT_S[kind]
     optimization = "-O0" if kind == "rtl" else "-O1"
     command = ["verilator", "--binary", "--timing", "-DFUNCTIONAL",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN", "-CFLAGS", optimization,
                "-j", str(arguments.jobs), "--top-module", TOP, "-Mdir", objects, "-o", TOP,
-               primitive_model, stdcell_model, io_model, fault_model, *sources, bench]
+               *models, *sources, bench]
     try:
         build = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=BUILD_TIMEOUT_S)
     except subprocess.TimeoutExpired:
