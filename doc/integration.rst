@@ -430,8 +430,8 @@ each memory in turn, and each is reported in exactly that memory's bit.
 =========
 
 The core power of the chip in its main cases is listed below. The figures
-come from run 27, the final layout, at the slow corner with the activity of
-the named testbench runs. They rest on the kit's SRAM Liberty, with each
+come from run 27, the final layout, and run 28 repeated them. They are at
+the slow corner with the activity of the named testbench runs. They rest on the kit's SRAM Liberty, with each
 SRAM access counted at its Liberty energy, and are estimates. Pad power on
 IOVDD depends on the board loads and is given apart.
 

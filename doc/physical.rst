@@ -1099,16 +1099,19 @@ each rail, and ``runs/run27_ir_VDD.png`` is the map of VDD.
 
 MBIST runs March C- on all nine macros at once. The bench's mbist run
 passes on the RTL and, in sign-off's gate-level check, on the final
-netlist. The MBIST fault test runs the MBIST on the RTL with a model of
-the SRAM macro that holds a stuck bit or a stuck address line, one macro
-at a time, and requires ``mbist_fail`` and the result register to name
-that macro. It passes all 18 cases and a clean run.
+netlist. The MBIST fault test runs the MBIST with a model of the SRAM
+macro that holds a stuck bit or a stuck address line, one macro at a
+time, and requires ``mbist_fail`` and the result register to name that
+macro. It passes all 18 cases and a clean run on the RTL, and on run 28's
+final netlist with the netlist mode of commit e863d39, where the
+self-test takes 40,953 cycles.
 
 12. Open points
 ===============
 
-Run 27's sign-off at commit 05a558d ended in SIGNOFF PASS. The points
-below are open at hand-off.
+Run 27's sign-off at commit 05a558d ended in SIGNOFF PASS, and so did
+run 28, the release run from a fresh clone of commit e25ed89, with the same
+figures. The points below are open at hand-off.
 
 * Sign-off leaves the kit's extra DRC rule sets out, as it does for a
   release of over 10,000 cells. On run 25's GDS the first of them had not

@@ -10,12 +10,13 @@ Keta-SFP release 1.0 notes
 1. Release
 ==========
 
-Release 1.0 of Keta-SFP is the commit that adds these notes. Its figures
-come from run 27, which took run 25's routed database through the final
-ECO and finishing and ran sign-off on the result at commit 05a558d. Run 25
-was one ``make signoff`` from a fresh clone of the repository with an
-empty build folder. Only SIGNOFF PASS from the machine's ``signoff``
-command counts as signed off. Release 1.0 is signed off: run 27's sign-off ended in SIGNOFF PASS.
+Release 1.0 of Keta-SFP is commit e25ed89. Its figures come from run 28,
+the release run, which was one ``make signoff`` from a fresh clone of that
+commit with an empty build folder. Only SIGNOFF PASS from the machine's
+``signoff`` command counts as signed off. Release 1.0 is signed off: run
+28's sign-off ended in SIGNOFF PASS. Later commits add the records of run
+28, these notes in their present form and the MBIST fault test's netlist
+mode (section 4), and change no input of a stage or of sign-off.
 
 2. Delivered
 ============
@@ -49,24 +50,23 @@ list in ``doc/pin_list.rst`` is generated from the final database by
 3. Sign-off state
 =================
 
-Sign-off ran twice on run 27's final layout, in the func, shift and mbist
-modes at the slow, typical and fast corners. The first run, at commit
-e1fe906, passed every check that ended, slack, LVS, IR, power,
-electrical, clocks and the gate-level bench among them. Its DRC check had
-not ended after 80 minutes on the kit's extra rule sets. The second run,
-at commit 05a558d, leaves those sets out, as sign-off does for a release
-of over 10,000 cells, and ended in SIGNOFF PASS with 29 checks passed and
-the pending list empty. Its DRC check found no marker and noted, without
+Run 28 built the layout from RTL and ran sign-off on it in the func, shift
+and mbist modes at the slow, typical and fast corners. Sign-off ended in
+SIGNOFF PASS with 29 checks passed and the pending list empty. It
+leaves the kit's extra DRC rule sets out, as sign-off does for a release
+of over 10,000 cells. Its DRC check found no marker and noted, without
 counting them, the 1,047 Pad.fR markers where the kit's bond pads meet
-their I/O cells.
-Setup at the slow corner is +0.412 ns and hold at the fast corner
-+0.050 ns.
+their I/O cells. Setup at the slow corner is +0.412 ns and hold at the
+fast corner +0.050 ns.
 
-The project's own checks passed on run 27. The pclk tree reads 3.311 ns of
+The project's own checks passed on run 28. The pclk tree reads 3.311 ns of
 insertion delay and 0.455 ns of skew with sign-off's extraction, 99.0% of
-the flops sit behind clock gates, and the static IR drop is 0.37% on VDD
-and 0.34% on VSS. Idle, partial-load and MBIST core power are 4.2%,
-29.5% and 56.5% of the 30.10 mW at full load.
+the flops sit behind clock gates, and the static IR drop is 0.37% on
+VDD and 0.34% on VSS. Idle, partial-load and MBIST core power are
+4.2%, 29.5% and 56.5% of the 30.10 mW at full load. Run 28 repeated run 27's final
+layout up to the names of 414 delay cells and two fill cells, and its
+sign-off gave run 27's figures. The record "Run 28: release run from a
+fresh clone" gives the detail.
 
 4. Open items
 =============
@@ -76,21 +76,22 @@ The open items are listed below. The README gives the full list.
 * The kit's extra DRC rule sets are left out of sign-off, as sign-off
   leaves them out of a release of over 10,000 cells. On run 25's GDS the
   first of them had not ended after more than four hours.
-* The release run, one ``make signoff`` from a fresh clone at the release
-  commit, has not been made. Run 27 reused run 25's stages up to the skew
-  stage.
-* Mutants that survive the bench and cannot reach a port, and the MBIST
-  fault test, which runs on the RTL only.
+* Mutants that survive the bench and cannot reach a port.
+* In release 1.0 the MBIST fault test runs on the RTL only. Commit e863d39,
+  after the release, gives it a netlist mode, which named all 18 faults
+  on run 28's final netlist and which ``make signoff`` now runs as well.
 
 5. Rebuilding
 =============
 
-A fresh clone rebuilds every result with the commands below. The flow stages
-take about four hours on 8 to 12 threads and sign-off about one
-and a half more on 10 cores.
+A fresh clone rebuilds every result with the commands below, which are
+those of run 28. In run 28 the flow stages took 3 hours and 48 minutes and
+sign-off 73 minutes, with the power runs and the layout checks beside it.
+The hand-off views then took about a minute.
 
 .. code-block:: sh
 
-   make signoff NUM_CORES=8 SIGNOFF_CORES=12
+   make route NUM_CORES=8
+   make signoff NUM_CORES=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
    make handoff
    make ir_map

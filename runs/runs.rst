@@ -48,6 +48,7 @@ are listed in section 2.
    25   039a2fb  sign-off        all     31,231     -0.085    -0.085    +0.047    0      open   651,689     8, 12
    26   678d819  ECO session 2   all     n/a        +0.405    0.00      +0.032    n/a    0      n/a         4
    27   05a558d  sign-off        all     31,365     +0.412    0.00      +0.050    0      0      653,815     10, 12
+   28   e25ed89  sign-off        all     31,365     +0.412    0.00      +0.050    0      0      653,815     8, 10, 12
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -67,8 +68,10 @@ last session, which stopped in its second round at DPL-0036. Run 27 went
 on from run 26's skew stage database with the ECO of commits f71bc9e and
 073313d and ran sign-off at commit e1fe906, with 10 threads to the ECO and
 finishing and 10 to the sign-off run that passed, which left the kit's
-extra DRC rule sets out. ``runs/signoff.csv`` holds the figures that
-``signoff --record`` wrote in that run.
+extra DRC rule sets out. Run 28 is the release run, one ``make signoff``
+from a fresh clone of commit e25ed89, with 8 threads to routing, 10 from
+the skew stage on and 12 to sign-off. ``runs/signoff.csv`` holds the
+figures that ``signoff --record`` wrote in run 28.
 
 2. Records
 ==========
@@ -92,3 +95,4 @@ The records below give cause, fix and the figures before and after.
 * Runs 25 and 26: closing pass of the grouped RTL, and the ECO with
   sign-off's capacitance units.
 * Run 27: closing ECO with sign-off's units, and its sign-off.
+* Run 28: release run from a fresh clone.

@@ -11,7 +11,7 @@ keta_sfp,bench_mbist_start_ns,81603
 keta_sfp,bench_partial_end_ns,406985
 keta_sfp,bench_partial_start_ns,355790
 keta_sfp,bench_updates_per_cycle,0.5
-keta_sfp,cell_area_um2,655416
+keta_sfp,cell_area_um2,655427
 keta_sfp,core_area_um2,5.50639e+06
 keta_sfp,die_area_um2,1.04976e+07
 keta_sfp,excepted_endpoints,12864
@@ -20,8 +20,8 @@ keta_sfp,hold_slack_ns,0.049886
 keta_sfp,max_delays_ns,50
 keta_sfp,multicycles,3
 keta_sfp,period_ns,10
-keta_sfp,power_mw,55.2019
-keta_sfp,setup_slack_ns,0.412005
+keta_sfp,power_mw,55.2022
+keta_sfp,setup_slack_ns,0.412127
 keta_sfp,synth_cells,23835
 keta_sfp,timed_endpoints,70999
-keta_sfp,wire_length_um,3.32123e+06
+keta_sfp,wire_length_um,3.32126e+06
