@@ -26,7 +26,7 @@ build folder and ran the two commands below. The route stage ran on 8
 threads as in run 25, and the later stages on 10 as in run 27's ECO, so
 that each stage could repeat the earlier run exactly. Sign-off ran with 12
 cores, and the power runs and the checks on the final layout ran beside it.
-No stage was restarted and no file of the clone was changed::
+No stage was restarted and no file of the clone was edited::
 
    make route NUM_CORES=8
    make signoff NUM_CORES=10 SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record
