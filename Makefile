@@ -86,7 +86,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 
-.PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_flow
+.PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_reset_x ci_flow
 
 all: finish
 
@@ -191,13 +191,16 @@ SIGNOFF_OUT ?= $(abspath $(BUILD_DIR)/..)/signoff
 SIGNOFF      = signoff run signoff/keta_sfp.toml -D build=$(BUILD_DIR)
 CI_CORES   ?= 8
 
-ci: ci_model ci_function ci_mbist_fault ci_flow
+ci: ci_model ci_function ci_mbist_fault ci_reset_x ci_flow
 
 ci_model:
 	python3 -m pytest -q tests/test_model.py
 
 ci_mbist_fault:
 	python3 tests/mbist_fault/run.py --jobs 3 --work $(abspath $(BUILD_DIR)/..)/mbist_fault
+
+ci_reset_x:
+	python3 tests/reset_x/run.py --work $(abspath $(BUILD_DIR)/..)/reset_x/rtl
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function

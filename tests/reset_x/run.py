@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # run.py
-# Four-state reset simulation of keta_sfp in Icarus
+# Four-state reset and operation run of keta_sfp in Icarus
 # ----------------------------------------------------------------------
 
 import argparse
@@ -14,7 +14,11 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
-TIMEOUT_S = 600
+TIMEOUT_S = 1800
+
+MEMORIES = ["u_core.u_cal_port.u_sram_cal.u_cal"] + [
+    f"u_core.u_hist_array.bank_slice[{bank}].u_bank_engine.u_bank.u_bank" for bank in range(8)]
+MEMORY_PINS = ["A_CLK", "A_MEN", "A_WEN", "A_REN", "A_BIST_EN", "A_BIST_MEN", "A_BIST_WEN", "A_BIST_REN"]
 
 
 def fail(message):
@@ -74,11 +78,42 @@ def delayed_sequential_models(source, target):
         handle.write("".join(modules))
 
 
+def memory_probes(path, flat):
+    """Write the task that samples every enable and clock pin of the macros."""
+    lines = [f"localparam int MEMORY_COUNT = {len(MEMORIES)};", "",
+             "task automatic sample_memories(input string phase);"]
+    for memory in MEMORIES:
+        # A flat netlist keeps the hierarchy in escaped instance names.
+        instance = f"\\{memory} " if flat else memory
+        for pin in MEMORY_PINS:
+            lines.append(f'    check("{memory}.{pin}", dut.{instance}.{pin}, phase);')
+    lines.append("endtask")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write("// Written by tests/reset_x/run.py\n" + "\n".join(lines) + "\n")
+
+
+def unknown_enable(path, flat):
+    """Tie the calibration memory's A_MEN to an unknown value in the run copy."""
+    with open(path, encoding="utf-8") as handle:
+        text = handle.read()
+    if flat:
+        pattern = r"(\\u_core\.u_cal_port\.u_sram_cal\.u_cal\s*\((?:[^;]*?))\.A_MEN\([^()]*\)"
+    else:
+        pattern = r"(u_cal\s*\((?:[^;]*?))\.A_MEN\s*\([^()]*\)"
+    text, count = re.subn(pattern, r"\1.A_MEN(1'bx)", text, count=1, flags=re.S)
+    if count != 1:
+        fail(f"no A_MEN connection of the calibration memory in {path}")
+    with open(path, "w", encoding="utf-8") as handle:
+        handle.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?")
     parser.add_argument("--work")
     parser.add_argument("--vcd", action="store_true")
+    parser.add_argument("--unknown-enable", action="store_true",
+                        help="tie the calibration memory's A_MEN unknown, which must fail")
     arguments = parser.parse_args()
 
     pdk_root = os.environ.get("PDK_ROOT")
@@ -109,6 +144,15 @@ def main():
         netlist = os.path.abspath(arguments.netlist)
         if not os.path.isfile(netlist):
             fail(f"netlist {netlist} not found")
+        with open(netlist, encoding="utf-8", errors="replace") as handle:
+            found = set(re.findall(r"^\s*RM_IHPSG13_\w+\s+\\(\S+)\s", handle.read(), flags=re.M))
+        if found != set(MEMORIES):
+            fail(f"the netlist's macros {sorted(found)} are not the nine expected")
+        if arguments.unknown_enable:
+            copy = os.path.join(work, "netlist_unknown_enable.v")
+            shutil.copyfile(netlist, copy)
+            unknown_enable(copy, flat=True)
+            netlist = copy
         sources.append(netlist)
 
         # The pad ring adds bond pads, which the kit gives no Verilog model.
@@ -135,12 +179,16 @@ def main():
             copy = os.path.join(source_folder, os.path.basename(name))
             with open(copy, "w", encoding="utf-8") as handle:
                 handle.write(text)
+            if arguments.unknown_enable and os.path.basename(name) == "sram_cal.sv":
+                unknown_enable(copy, flat=False)
             sources.append(copy)
         cell_model = stdcell_model
 
+    memory_probes(os.path.join(work, "memory_probes.svh"), flat=bool(arguments.netlist))
+
     # Build
     binary = os.path.join(work, "reset_x.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "reset_x_tb", "-o", binary,
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", work, "-s", "reset_x_tb", "-o", binary,
                primitive_model, cell_model, io_model, *sram_models, *sources, os.path.join(HERE, "reset_x_tb.sv")]
     build = subprocess.run(command, cwd=work, capture_output=True, text=True)
     with open(os.path.join(work, "build.log"), "w", encoding="utf-8") as handle:
@@ -162,14 +210,15 @@ def main():
     with open(os.path.join(work, "sim.log"), "w", encoding="utf-8") as handle:
         handle.write(output)
     lines = [line for line in output.splitlines() if line.startswith("RESET_X")]
-    print(f"reset_x: {kind}{' ' + arguments.netlist if arguments.netlist else ''}")
+    print(f"reset_x: {kind}{' ' + arguments.netlist if arguments.netlist else ''}"
+          f"{', calibration A_MEN tied unknown' if arguments.unknown_enable else ''}")
     for line in lines:
         print(line)
 
     if run.returncode != 0:
         fail(f"vvp exited with {run.returncode} (see {work}/sim.log)")
     if "RESET_X PASS" not in lines or any(line.startswith("RESET_X FAIL") for line in lines):
-        fail("an unknown control output, or no verdict from the testbench")
+        fail("an unknown control output or memory pin, or no verdict from the testbench")
     print("reset_x: PASS")
     return 0
 
