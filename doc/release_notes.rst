@@ -15,8 +15,9 @@ the release run, which was one ``make signoff`` from a fresh clone of that
 commit with an empty build folder. Only SIGNOFF PASS from the machine's
 ``signoff`` command counts as signed off. Release 1.0 is signed off: run
 28's sign-off ended in SIGNOFF PASS. Later commits add the records of run
-28, these notes in their present form and the MBIST fault test's netlist
-mode (section 4), and change no input of a stage or of sign-off.
+28, these notes in their present form, the MBIST fault test's netlist
+mode and the four-state check's run through operation (section 4), and
+change no input of a stage or of sign-off.
 
 2. Delivered
 ============
@@ -80,6 +81,11 @@ The open items are listed below. The README gives the full list.
 * In release 1.0 the MBIST fault test runs on the RTL only. Commit e863d39,
   after the release, gives it a netlist mode, which named all 18 faults
   on run 28's final netlist and which ``make signoff`` now runs as well.
+* In release 1.0 the four-state check samples five control outputs for 40
+  cycles after reset. Commit ab2e1a5, after the release, has it follow the
+  enable and clock pins of the nine macros from reset through MBIST,
+  calibration, a clear and two frames. It passed on the RTL and on run
+  28's final netlist (run 29). The bench runs stay two-state.
 
 5. Rebuilding
 =============

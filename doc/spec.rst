@@ -690,8 +690,10 @@ After placement a project script stitches eight chains by location, balanced
 in length. Chain k runs from ``pix_a[k]`` to ``out_data[k]``, and the pad
 wrapper selects the scan output onto ``out_data[k]`` when ``test_mode`` is
 high. No chain ends on a synchronizer's first stage. Shift runs at 25 MHz on
-``pclk``. A project script simulates a shift through every chain, and a short
-four-state simulation checks that no control output is unknown after reset.
+``pclk``. A project script simulates a shift through every chain. A
+four-state simulation checks that no control output and no enable or clock
+pin of the nine macros is unknown, from reset through MBIST, calibration, a
+clear and two frames.
 
 12.2 Memory self-test
 ---------------------

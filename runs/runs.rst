@@ -49,6 +49,7 @@ are listed in section 2.
    26   678d819  ECO session 2   all     n/a        +0.405    0.00      +0.032    n/a    0      n/a         4
    27   05a558d  sign-off        all     31,365     +0.412    0.00      +0.050    0      0      653,815     10, 12
    28   e25ed89  sign-off        all     31,365     +0.412    0.00      +0.050    0      0      653,815     8, 10, 12
+   29   ab2e1a5  four-state run  func    31,365     n/a       n/a       n/a       n/a    n/a    653,815     1
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -71,7 +72,9 @@ finishing and 10 to the sign-off run that passed, which left the kit's
 extra DRC rule sets out. Run 28 is the release run, one ``make signoff``
 from a fresh clone of commit e25ed89, with 8 threads to routing, 10 from
 the skew stage on and 12 to sign-off. ``runs/signoff.csv`` holds the
-figures that ``signoff --record`` wrote in run 28.
+figures that ``signoff --record`` wrote in run 28. Run 29, after the
+release, ran the four-state check of commit ab2e1a5 on run 28's final
+netlist and on the RTL.
 
 2. Records
 ==========
@@ -96,3 +99,5 @@ The records below give cause, fix and the figures before and after.
   sign-off's capacitance units.
 * Run 27: closing ECO with sign-off's units, and its sign-off.
 * Run 28: release run from a fresh clone.
+* Run 29: four-state memory enables from reset through operation, after
+  the release.
