@@ -86,7 +86,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 
-.PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_reset_x ci_flow
+.PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_reset_x ci_mbist_formal ci_flow
 
 all: finish
 
@@ -191,7 +191,7 @@ SIGNOFF_OUT ?= $(abspath $(BUILD_DIR)/..)/signoff
 SIGNOFF      = signoff run signoff/keta_sfp.toml -D build=$(BUILD_DIR)
 CI_CORES   ?= 8
 
-ci: ci_model ci_function ci_mbist_fault ci_reset_x ci_flow
+ci: ci_model ci_function ci_mbist_fault ci_reset_x ci_mbist_formal ci_flow
 
 ci_model:
 	python3 -m pytest -q tests/test_model.py
@@ -201,6 +201,9 @@ ci_mbist_fault:
 
 ci_reset_x:
 	python3 tests/reset_x/run.py --work $(abspath $(BUILD_DIR)/..)/reset_x/rtl
+
+ci_mbist_formal:
+	python3 tests/mbist_formal/run.py --work $(abspath $(BUILD_DIR)/..)/mbist_formal
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
@@ -267,6 +270,7 @@ layout_checks:
 	python3 tests/mbist_fault/run.py --jobs 2 --work $(abspath $(BUILD_DIR)/..)/mbist_fault || status=1; \
 	python3 tests/mbist_fault/run.py $(FINAL).v --jobs 2 --work $(abspath $(BUILD_DIR)/..)/mbist_fault_netlist || status=1; \
 	python3 tests/scan_shift/run.py $(FINAL).v --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
+	python3 tests/mbist_formal/run.py --work $(abspath $(BUILD_DIR)/..)/mbist_formal || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
 
