@@ -445,9 +445,11 @@ with their reason and with where the assumption behind each is checked.
      - The outputs are levels held from the end of a self-test until the
        next command. One cycle cannot hold the tree and 4.5 ns of output pad
        into 10 pF.
-     - An assertion in ``mbist_ctrl`` checks that a status output never
+     - An assertion in ``mbist_ctrl`` states that a status output never
        changes on two consecutive cycles. It runs in every testbench
-       simulation and is not proved formally.
+       simulation, and ``tests/mbist_formal`` proves it with all inputs of
+       ``mbist_ctrl`` free (run 30, after the release). Both ports come
+       straight from its registers through output pads.
    * - Maximum delay of one ``pclk`` period from ``rst_n``, with clock
        latency ignored, and no hold check
      - all

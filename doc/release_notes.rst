@@ -16,8 +16,9 @@ commit with an empty build folder. Only SIGNOFF PASS from the machine's
 ``signoff`` command counts as signed off. Release 1.0 is signed off: run
 28's sign-off ended in SIGNOFF PASS. Later commits add the records of run
 28, these notes in their present form, the MBIST fault test's netlist
-mode and the four-state check's run through operation (section 4), and
-change no input of a stage or of sign-off.
+mode, the four-state check's run through operation and the proof of the
+MBIST sequencer's assertions (section 4), and change no input of a stage
+or of sign-off.
 
 2. Delivered
 ============
@@ -86,6 +87,9 @@ The open items are listed below. The README gives the full list.
   enable and clock pins of the nine macros from reset through MBIST,
   calibration, a clear and two frames. It passed on the RTL and on run
   28's final netlist (run 29). The bench runs stay two-state.
+* In release 1.0 the two-cycle paths to ``mbist_done`` and ``mbist_fail``
+  rest on an RTL assertion in the bench runs. Commit 62a85a6, after the
+  release, proves it for every input sequence of ``mbist_ctrl`` (run 30).
 
 5. Rebuilding
 =============

@@ -50,6 +50,7 @@ are listed in section 2.
    27   05a558d  sign-off        all     31,365     +0.412    0.00      +0.050    0      0      653,815     10, 12
    28   e25ed89  sign-off        all     31,365     +0.412    0.00      +0.050    0      0      653,815     8, 10, 12
    29   ab2e1a5  four-state run  func    31,365     n/a       n/a       n/a       n/a    n/a    653,815     1
+   30   62a85a6  proof           n/a     n/a        n/a       n/a       n/a       n/a    n/a    n/a         1
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -74,7 +75,8 @@ from a fresh clone of commit e25ed89, with 8 threads to routing, 10 from
 the skew stage on and 12 to sign-off. ``runs/signoff.csv`` holds the
 figures that ``signoff --record`` wrote in run 28. Run 29, after the
 release, ran the four-state check of commit ab2e1a5 on run 28's final
-netlist and on the RTL.
+netlist and on the RTL. Run 30 proved the MBIST sequencer's assertions at
+commit 62a85a6.
 
 2. Records
 ==========
@@ -101,3 +103,4 @@ The records below give cause, fix and the figures before and after.
 * Run 28: release run from a fresh clone.
 * Run 29: four-state memory enables from reset through operation, after
   the release.
+* Run 30: proof of the MBIST sequencer's assertions, after the release.
