@@ -91,52 +91,7 @@ module mbist_fault_tb;
     // SPI master
     // ------------------------------------------------------------------
 
-    // Mode 0 at 20 MHz. MISO is sampled just before each rising edge of
-    // spi_sck, which is the value that a master takes on that edge.
-    task automatic spi_transaction(input logic [7:0] command, input logic [7:0] number,
-                                   input logic [31:0] write_data, output logic [31:0] read_data);
-        // Bit 0 is the first sent
-        /* verilator lint_off ASCRANGE */
-        logic [0:63] outgoing;
-        logic [0:63] incoming;
-        /* verilator lint_on ASCRANGE */
-        int          bits;
-        int          data_start;
-        data_start = command[7] ? 32 : 24;
-        bits = data_start + 32;
-        outgoing = '0;
-        outgoing[0:7]  = command;
-        outgoing[8:23] = {8'h00, number};
-        if (!command[7])
-            outgoing[24:55] = write_data;
-        spi_cs_n = 1'b0;
-        #30;
-        for (int i = 0; i < bits; i++) begin
-            spi_mosi = outgoing[i];
-            #25;
-            incoming[i] = spi_miso;
-            spi_sck = 1'b1;
-            #25;
-            spi_sck = 1'b0;
-        end
-        #25;
-        spi_cs_n = 1'b1;
-        spi_mosi = 1'b0;
-        #200;
-        if (incoming[3] !== 1'b0 || incoming[4] !== 1'b0)
-            $display("ERROR command 0x%02x register 0x%02x: status BUSY %b NOT_READY %b",
-                     command, number, incoming[3], incoming[4]);
-        read_data = incoming[data_start +: 32];
-    endtask
-
-    task automatic reg_write(input logic [7:0] number, input logic [31:0] value);
-        logic [31:0] unused;
-        spi_transaction(8'h00, number, value, unused);
-    endtask
-
-    task automatic reg_read(input logic [7:0] number, output logic [31:0] value);
-        spi_transaction(8'h80, number, 32'd0, value);
-    endtask
+    `include "spi_master.svh"
 
     // ------------------------------------------------------------------
     // Self-test
@@ -152,19 +107,19 @@ module mbist_fault_tb;
         #200;
         rst_n = 1'b1;
         repeat (8) @(posedge pclk);
-        reg_read(REG_ID, id);
+        register_read(REG_ID, id);
         $display("ID 0x%08x", id);
 
-        reg_write(REG_CONTROL, CONTROL_MBIST);
+        register_write(REG_CONTROL, CONTROL_MBIST);
         started = cycle;
         while (mbist_done !== 1'b1 && cycle - started < TIMEOUT_CYCLES)
             @(posedge pclk);
         $display("CYCLES %0d", cycle - started);
         repeat (20) @(posedge pclk);
 
-        reg_read(REG_MBIST_RESULT, result);
-        reg_read(REG_STATUS, status);
-        reg_read(REG_CONTROL, control);
+        register_read(REG_MBIST_RESULT, result);
+        register_read(REG_STATUS, status);
+        register_read(REG_CONTROL, control);
         $display("PINS mbist_done %b mbist_fail %b", mbist_done, mbist_fail);
         $display("STATUS 0x%08x", status);
         $display("CONTROL 0x%08x", control);

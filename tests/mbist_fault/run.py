@@ -250,6 +250,7 @@ def main():
     command = ["verilator", "--binary", "--timing", "-DFUNCTIONAL",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-ASSIGNIN", "-CFLAGS", optimization,
                "-j", str(arguments.jobs), "--top-module", TOP, "-Mdir", objects, "-o", TOP,
+               "-I" + os.path.join(ROOT, "tests", "common"),
                *models, *sources, bench]
     try:
         build = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=BUILD_TIMEOUT_S)

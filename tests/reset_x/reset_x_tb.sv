@@ -144,56 +144,9 @@ module reset_x_tb;
     // SPI master
     // ------------------------------------------------------------------
 
-    // Mode 0 at 20 MHz, most significant bit first. MISO is sampled just
-    // before each rising edge of spi_sck.
-    int spi_errors       = 0;
+    `include "spi_master.svh"
+
     int operation_errors = 0;
-
-    task automatic spi_transaction(input logic [7:0] command, input logic [15:0] address,
-                                   input int dummy_bits, input logic [31:0] write_data,
-                                   output logic [31:0] read_data);
-        logic [0:175] outgoing;
-        logic [0:175] incoming;
-        int           data_start;
-        int           bits;
-        data_start = command[7] ? 24 + dummy_bits : 24;
-        bits       = data_start + 32;
-        outgoing   = '0;
-        outgoing[0:7]  = command;
-        outgoing[8:23] = address;
-        if (!command[7]) begin
-            outgoing[24:55] = write_data;
-        end
-        spi_cs_n = 1'b0;
-        #30;
-        for (int i = 0; i < bits; i++) begin
-            spi_mosi = outgoing[i];
-            #25;
-            incoming[i] = spi_miso;
-            spi_sck = 1'b1;
-            #25;
-            spi_sck = 1'b0;
-        end
-        #25;
-        spi_cs_n = 1'b1;
-        spi_mosi = 1'b0;
-        #200;
-        if (incoming[3] !== 1'b0 || incoming[4] !== 1'b0) begin
-            spi_errors++;
-            $display("RESET_X command 0x%02x address 0x%04x: BUSY %b NOT_READY %b",
-                     command, address, incoming[3], incoming[4]);
-        end
-        read_data = incoming[data_start +: 32];
-    endtask
-
-    task automatic register_write(input logic [7:0] number, input logic [31:0] value);
-        logic [31:0] unused;
-        spi_transaction(8'h00, {8'h00, number}, 0, value, unused);
-    endtask
-
-    task automatic register_read(input logic [7:0] number, output logic [31:0] value);
-        spi_transaction(8'h80, {8'h00, number}, 8, 32'd0, value);
-    endtask
 
     task automatic expect_value(input string name, input logic [31:0] value, input logic [31:0] expected);
         if (value !== expected) begin
@@ -348,9 +301,9 @@ module reset_x_tb;
                  MEMORY_COUNT, memory_samples, SETTLE_CYCLES);
         if (memory_samples == 0 || cycles == 0) begin
             $display("RESET_X FAIL: no memory pin or control output was sampled");
-        end else if (unknowns != 0 || spi_errors != 0 || operation_errors != 0) begin
+        end else if (unknowns != 0 || spi_refused != 0 || operation_errors != 0) begin
             $display("RESET_X FAIL: %0d unknown samples, %0d refused transactions, %0d wrong values",
-                     unknowns, spi_errors, operation_errors);
+                     unknowns, spi_refused, operation_errors);
         end else begin
             $display("RESET_X PASS");
         end

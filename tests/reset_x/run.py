@@ -188,7 +188,8 @@ def main():
 
     # Build
     binary = os.path.join(work, "reset_x.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", work, "-s", "reset_x_tb", "-o", binary,
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", work, "-I", os.path.join(ROOT, "tests", "common"),
+               "-s", "reset_x_tb", "-o", binary,
                primitive_model, cell_model, io_model, *sram_models, *sources, os.path.join(HERE, "reset_x_tb.sv")]
     build = subprocess.run(command, cwd=work, capture_output=True, text=True)
     with open(os.path.join(work, "build.log"), "w", encoding="utf-8") as handle:
@@ -209,7 +210,7 @@ def main():
     output = run.stdout + run.stderr
     with open(os.path.join(work, "sim.log"), "w", encoding="utf-8") as handle:
         handle.write(output)
-    lines = [line for line in output.splitlines() if line.startswith("RESET_X")]
+    lines = [line for line in output.splitlines() if line.startswith(("RESET_X", "ERROR"))]
     print(f"reset_x: {kind}{' ' + arguments.netlist if arguments.netlist else ''}"
           f"{', calibration A_MEN tied unknown' if arguments.unknown_enable else ''}")
     for line in lines:
