@@ -223,7 +223,7 @@ POWER_CORES   ?= 3
 SIGNOFF_FLAGS ?=
 FINAL         = $(BUILD_DIR)/6_final
 
-.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks ir_map
+.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks ir_access ir_map
 
 # The power runs take about 25 minutes each, so they run beside the full
 # sign-off run, whose own power check serves as the full-load figure. The
@@ -273,6 +273,14 @@ layout_checks:
 	python3 tests/mbist_formal/run.py --work $(abspath $(BUILD_DIR)/..)/mbist_formal || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
+
+# The IR check again, with each macro's power counted by access at full
+# load, which sign-off's power engine weighs low
+ir_access:
+	python3 scripts/power_ratio.py --workload $(SIGNOFF_OUT)/keta_sfp --idle $(SIGNOFF_OUT)/power_idle \
+	    --partial $(SIGNOFF_OUT)/power_partial --mbist $(SIGNOFF_OUT)/power_mbist --ir-config $(SIGNOFF_OUT)/ir_access.toml
+	signoff run $(SIGNOFF_OUT)/ir_access.toml -D build=$(BUILD_DIR) --only power,ir -j $(POWER_CORES) \
+	    --out $(SIGNOFF_OUT)/ir_access
 
 # Drop maps of both rails from the sign-off run's IR tables
 IR_DIR = $(SIGNOFF_OUT)/keta_sfp/ir

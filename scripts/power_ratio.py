@@ -146,6 +146,9 @@ def access_terms(terms, prefix, clock, enables, strobes_implied):
     return engine * 1e-9, counted * 1e-9
 
 
+TABLE_CELLS = {}
+
+
 def macro_correction(folder):
     folder = Path(folder)
     table_path = folder / "power" / "instances.tsv"
@@ -169,6 +172,7 @@ def macro_correction(folder):
         instance, cell = fields[0], fields[1]
         if not cell.startswith("RM_IHPSG13_"):
             continue
+        TABLE_CELLS[instance] = cell
         if cell not in energy:
             fail(f"{table_path}: no Liberty for {cell}")
         internal_mw = float(fields[2]) * 1e3
@@ -197,6 +201,7 @@ parser.add_argument("--workload", default="build/signoff/keta_sfp")
 parser.add_argument("--idle", default="build/signoff/power_idle")
 parser.add_argument("--partial", default="build/signoff/power_partial")
 parser.add_argument("--mbist", default="build/signoff/power_mbist")
+parser.add_argument("--ir-config", help="write a sign-off configuration that adds the full-load correction to each macro")
 arguments = parser.parse_args()
 
 runs = (("full load", arguments.workload, None),
@@ -217,6 +222,26 @@ for name, _, _, _, _, macros in results:
     for instance, _, engine, counted in macros:
         print(f"{name:<14}{instance:<64}{engine:>9.3f}{counted:>9.3f}")
 print()
+
+# Sign-off adds a macro's macro_mw to each of its instances, so each master
+# gets the mean of its instances' corrections at full load. The IR check of
+# that configuration then drives the grid with the macros' power by access.
+if arguments.ir_config:
+    corrections = {}
+    for instance, _, engine, counted in results[0][5]:
+        cell = TABLE_CELLS[instance]
+        corrections.setdefault(cell, []).append(counted - engine)
+    lines = ["# Written by scripts/power_ratio.py from the full-load power check",
+             'include = "signoff/keta_sfp.toml"', "", "[power]"]
+    # Sign-off takes only a power above zero, and a master whose accesses
+    # the engine already counts in full needs no entry.
+    for cell, values in sorted(corrections.items()):
+        mean = sum(values) / len(values)
+        if mean >= 0.0001:
+            lines.append(f"macro_mw.{cell} = {mean:.4f}")
+    Path(arguments.ir_config).write_text("\n".join(lines) + "\n")
+    print(f"power_ratio: wrote {arguments.ir_config}")
+    print()
 
 full_reported = results[0][1]
 full = results[0][2]
