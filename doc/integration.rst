@@ -449,7 +449,8 @@ IOVDD depends on the board loads and is given apart.
 
 The static IR drop is held to 2% per rail at 1.25 times full-load power, fed
 from the six VDD and six VSS pads of section 2.2. Run 27 gave 0.37% on VDD
-and 0.34% on VSS at sign-off's full-load power.
+and 0.34% on VSS at sign-off's full-load power. With the SRAM power counted
+by access, run 32 gave 0.40% on VDD and 0.38% on VSS.
 
 11. Known limits
 ================

@@ -1078,9 +1078,8 @@ its own power check on the workload, with ideal supplies at the six pin
 shapes of each rail on TopMetal2 at the pads. The results of run 27 are
 below, and equal run 25's to the digits that the check logs. The drop grows linearly with the current, so the figure at 1.25
 times full-load power is the measured one scaled by 1.25. Sign-off's power
-check weighs bank accesses at about one eighth of their Liberty energy,
-and counted by access the core power is 1.33 times higher, which would
-take the worse rail to about 0.49%.
+check weighs bank accesses at about one eighth of their Liberty energy, so
+the core draws 22.68 mW in it against 30.10 mW counted by access.
 
 .. table:: Static IR drop, run 27
 
@@ -1095,6 +1094,23 @@ The worst drop of both rails lies in the north-west of the core, around
 x = 1,000 um to 1,100 um and y = 2,580 um, where the pixel path is densest
 and farthest from the supply pads. ``scripts/ir_map.py`` draws the map of
 each rail, and ``runs/run27_ir_VDD.png`` is the map of VDD.
+
+``make ir_access`` repeats sign-off's power and IR checks with each bank's
+missing access power, 0.927 mW at full load, added to the bank through
+sign-off's ``macro_mw`` setting. The core then draws its 30.10 mW counted
+by access. Run 32 ran it on run 28's final layout after the release, with
+the results below.
+
+.. table:: Static IR drop with the SRAM power counted by access, run 32
+
+   ======  ==============  ==================  =======
+   Rail    Worst drop      At 1.25 x power     Limit
+   ======  ==============  ==================  =======
+   VDD     4.33 mV, 0.40%  5.41 mV, 0.50%      1.6%
+   VSS     4.12 mV, 0.38%  5.15 mV, 0.48%      1.6%
+   ======  ==============  ==================  =======
+
+The worst point of each rail is the same instance as before.
 
 11.3 MBIST
 ----------

@@ -16,9 +16,9 @@ commit with an empty build folder. Only SIGNOFF PASS from the machine's
 ``signoff`` command counts as signed off. Release 1.0 is signed off: run
 28's sign-off ended in SIGNOFF PASS. Later commits add the records of run
 28, these notes in their present form, the MBIST fault test's netlist
-mode, the four-state check's run through operation and the proof of the
-MBIST sequencer's assertions (section 4), and change no input of a stage
-or of sign-off.
+mode, the four-state check's run through operation, the proof of the
+MBIST sequencer's assertions and the IR run with the SRAM power counted
+by access (section 4), and change no input of a stage or of sign-off.
 
 2. Delivered
 ============
@@ -61,6 +61,11 @@ counting them, the 1,047 Pad.fR markers where the kit's bond pads meet
 their I/O cells. Setup at the slow corner is +0.412 ns and hold at the
 fast corner +0.050 ns.
 
+Run 31 judged the same layout at the release bars (``signoff --release``),
+where nothing may stand open, and ended in SIGNOFF PASS with 30 checks
+passed and run 28's figures. The record "Run 31: sign-off of release 1.0
+at the release bars" gives the detail.
+
 The project's own checks passed on run 28. The pclk tree reads 3.311 ns of
 insertion delay and 0.455 ns of skew with sign-off's extraction, 99.0% of
 the flops sit behind clock gates, and the static IR drop is 0.37% on
@@ -90,6 +95,10 @@ The open items are listed below. The README gives the full list.
 * In release 1.0 the two-cycle paths to ``mbist_done`` and ``mbist_fail``
   rest on an RTL assertion in the bench runs. Commit 62a85a6, after the
   release, proves it for every input sequence of ``mbist_ctrl`` (run 30).
+* Sign-off's IR check drives the grid at its own power, which weighs bank
+  accesses low. Run 32, after the release, repeated it with the SRAM power
+  counted by access (``make ir_access``, commit fb6cfe6) and measured
+  0.40% on VDD and 0.38% on VSS.
 
 5. Rebuilding
 =============

@@ -51,6 +51,8 @@ are listed in section 2.
    28   e25ed89  sign-off        all     31,365     +0.412    0.00      +0.050    0      0      653,815     8, 10, 12
    29   ab2e1a5  four-state run  func    31,365     n/a       n/a       n/a       n/a    n/a    653,815     1
    30   62a85a6  proof           n/a     n/a        n/a       n/a       n/a       n/a    n/a    n/a         1
+   31   e25ed89  release bars    all     31,365     +0.412    0.00      +0.050    0      0      653,815     12
+   32   fb6cfe6  power and IR    func    31,365     n/a       n/a       n/a       n/a    n/a    653,815     6
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -76,7 +78,9 @@ the skew stage on and 12 to sign-off. ``runs/signoff.csv`` holds the
 figures that ``signoff --record`` wrote in run 28. Run 29, after the
 release, ran the four-state check of commit ab2e1a5 on run 28's final
 netlist and on the RTL. Run 30 proved the MBIST sequencer's assertions at
-commit 62a85a6.
+commit 62a85a6. Run 31 judged run 28's layout at the release bars, and
+run 32 repeated its power and IR checks with the SRAM power counted by
+access, both in the release clone.
 
 2. Records
 ==========
@@ -104,3 +108,5 @@ The records below give cause, fix and the figures before and after.
 * Run 29: four-state memory enables from reset through operation, after
   the release.
 * Run 30: proof of the MBIST sequencer's assertions, after the release.
+* Run 31: sign-off of release 1.0 at the release bars.
+* Run 32: static IR drop with the SRAM power counted by access.
