@@ -7,22 +7,24 @@ SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
 FLOW_HOME   ?= /opt/orfs/flow
-NUM_CORES   ?= 4
 
 BUILD_DIR   ?= $(CURDIR)/build/keta_sfp
 LOG_DIR      = $(BUILD_DIR)/logs
 REPORT_DIR   = $(BUILD_DIR)/reports
 
-OPENROAD     = openroad -exit -no_init -threads $(NUM_CORES)
-
 export PROJECT_DIR := $(CURDIR)
-export BUILD_DIR NUM_CORES
+export BUILD_DIR
 
 # The queue depth is set in the RTL, as keta_core's parameter default
 export QUEUE_DEPTH := $(shell sed -n 's/.*parameter int QUEUE_DEPTH *= *\([0-9]*\).*/\1/p' rtl/keta_core.sv)
 
 # The stage scripts read the same settings from the environment.
 include flow/config.mk
+
+# One OpenROAD session at a stage's pinned thread count, which the stage
+# scripts also read as NUM_CORES for their child sessions
+openroad_at = NUM_CORES=$(1) openroad -exit -no_init -threads $(1)
+OPENROAD    = $(call openroad_at,$(PLACE_THREADS))
 
 RTL_FILES   = $(wildcard rtl/*.sv)
 SYNTH_FILES = flow/config.mk flow/synth/synth.tcl constraints/keta_sfp.sdc
@@ -55,7 +57,7 @@ $(STAMP_DIR)/floorplan.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/synth.md5 $(LOAD_FILES) $(wildcard flow/scripts/2_*.tcl))
 
 $(STAMP_DIR)/place.md5: FORCE
-	$(call stamp,$(STAMP_DIR)/floorplan.md5 $(LOAD_FILES) $(wildcard flow/scripts/3_*.tcl) flow/scripts/scan_stitch.tcl flow/scripts/scan_tree.tcl flow/scripts/layout_image.py)
+	$(call stamp,$(STAMP_DIR)/floorplan.md5 $(LOAD_FILES) $(wildcard flow/scripts/3_*.tcl) flow/scripts/scan_stitch.tcl flow/scripts/scan_tree.tcl flow/scripts/spare_cells.tcl flow/scripts/layout_image.py)
 
 $(STAMP_DIR)/cts.md5: FORCE
 	$(call stamp,$(STAMP_DIR)/place.md5 $(LOAD_FILES) $(wildcard flow/scripts/4_*.tcl flow/scripts/cts_*.tcl))
@@ -83,7 +85,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        LOG_DIR=$(LOG_DIR) \
        REPORTS_DIR=$(REPORT_DIR) \
        OBJECTS_DIR=$(BUILD_DIR)/objects \
-       NUM_CORES=$(NUM_CORES)
+       NUM_CORES=$(SYNTH_THREADS)
 
 
 .PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_reset_x ci_mbist_formal ci_flow
@@ -143,26 +145,26 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(STAMP_DIR)/cts.md5
 	$(OPENROAD) flow/scripts/4_cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/4_cts.odb $(STAMP_DIR)/route.md5
-	$(OPENROAD) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
+	$(call openroad_at,$(ROUTE_THREADS)) flow/scripts/5_route.tcl 2>&1 | tee $(LOG_DIR)/5_route.log
 
 # The clock regions are balanced again on the extracted routed layout,
 # ahead of the timing ECO, which then repairs hold against the final tree.
 $(BUILD_DIR)/5_0_skew.odb: $(BUILD_DIR)/5_route.odb $(STAMP_DIR)/skew.md5
-	$(OPENROAD) flow/scripts/5_0_skew.tcl 2>&1 | tee $(LOG_DIR)/5_0_skew.log
+	$(call openroad_at,$(CLOSE_THREADS)) flow/scripts/5_0_skew.tcl 2>&1 | tee $(LOG_DIR)/5_0_skew.log
 
 # The scripted ECO on the routed database mends what routing leaves, one
 # round a session. Each repairs setup where it misses and adds hold delay
 # cells, and the second fails the stage if either still misses.
 $(BUILD_DIR)/5_1_eco_1.odb: $(BUILD_DIR)/5_0_skew.odb $(STAMP_DIR)/eco.md5
 	ECO_INPUT=$(BUILD_DIR)/5_0_skew.odb ECO_OUTPUT=$@ ECO_FINAL=0 \
-	    $(OPENROAD) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco_1.log
+	    $(call openroad_at,$(CLOSE_THREADS)) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco_1.log
 
 $(BUILD_DIR)/5_1_eco.odb: $(BUILD_DIR)/5_1_eco_1.odb
 	ECO_INPUT=$< ECO_OUTPUT=$@ ECO_FINAL=1 \
-	    $(OPENROAD) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco.log
+	    $(call openroad_at,$(CLOSE_THREADS)) flow/scripts/5_1_eco.tcl 2>&1 | tee $(LOG_DIR)/5_1_eco.log
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(BUILD_DIR)/5_1_eco.odb $(STAMP_DIR)/finish.md5
-	$(OPENROAD) flow/scripts/6_finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
+	$(call openroad_at,$(CLOSE_THREADS)) flow/scripts/6_finish.tcl 2>&1 | tee $(LOG_DIR)/6_finish.log
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place:     $(BUILD_DIR)/3_place.odb
@@ -177,7 +179,7 @@ finish:    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 # ----------------------------------------------------------------------
 
 handoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/scripts/7_handoff.tcl
-	$(OPENROAD) flow/scripts/7_handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff.log
+	$(call openroad_at,$(CLOSE_THREADS)) flow/scripts/7_handoff.tcl 2>&1 | tee $(LOG_DIR)/7_handoff.log
 
 # The pin list is generated from the final database and committed
 pin_list: $(BUILD_DIR)/6_final.odb flow/scripts/pin_list.py

@@ -110,4 +110,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-export NUM_CORES ?= 4
+# ----------------------------------------------------------------------
+# Threads by stage
+# ----------------------------------------------------------------------
+
+# A stage repeats exactly only at the thread count that it ran with, so
+# each stage has its count here, and NUM_CORES on the command line no
+# longer changes it. The counts are those of release 1.0's run.
+SYNTH_THREADS = 8
+PLACE_THREADS = 8
+ROUTE_THREADS = 8
+CLOSE_THREADS = 10
