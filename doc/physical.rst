@@ -816,6 +816,102 @@ capacitance at the slow corner, because the route stage then repaired nothing
 after global route. The repair at global route of section 7.4 has not yet been
 through a sign-off run.
 
+7.9 Spare cells
+---------------
+
+From release 1.1 the core carries spare cells in its base layers, so that a
+fix found after the masks are made can be made in metal alone. The placement
+stage creates them with ``flow/scripts/spare_cells.tcl`` after global
+placement, scan stitching and the tie repair, and ahead of design repair,
+legal placement and the clock tree. The tree, repair, routing, fill, the
+layout checks and every sign-off check therefore see them. Their names start
+with ``spare_`` and give the group and the kind, such as
+``spare_07_nand2_1`` or ``spare_07_tie_0``.
+
+The mix follows what a gate-level fix in this netlist would draw on. In run
+28's final netlist two-input NAND (3,004), inverters (2,102), AND-OR-invert
+(1,480 sg13g2_a21oi_1), two-input NOR (1,460), XNOR and XOR (1,348, in the
+counters, the saturating bins and the Gray pointers) and buffers of 1, 2, 4
+and 8 drive strength (5,965) are the most common logic cells, and every
+register is an sg13g2_dfrbpq_1 before scan replacement, with an
+asynchronous active-low reset. Each group holds the cells below, 43.2 um of
+row in all, with three tie cells beside them.
+
+.. table:: Contents of one spare group
+
+   ===============  =====  ========================================================
+   Master           Count  Use in a fix
+   ===============  =====  ========================================================
+   sg13g2_nand2_1   2      any two-input function, with the inverters
+   sg13g2_nor2_1    2      any two-input function, with the inverters
+   sg13g2_inv_1     2      polarity, and NAND or NOR into AND or OR
+   sg13g2_a21oi_1   1      AND-OR term, such as an added enable or clear term
+   sg13g2_mux2_1    1      a select, or a hold term ahead of a flop
+   sg13g2_xor2_1    1      counter, saturation and parity terms
+   sg13g2_buf_2     1      a short added net
+   sg13g2_buf_8     1      a long added net or a heavy load
+   sg13g2_dfrbpq_1  1      a register with the design's asynchronous reset
+   sg13g2_tielo     3      tie cells of the group's inputs
+   ===============  =====  ========================================================
+
+There are 40 groups, 480 spare cells and 120 tie cells. The 480 spares are
+1.5% of the placed standard cells, within the 1% to 2% that a block usually
+carries. The groups follow the logic. The core is divided into six by six
+tiles, and each tile with at least 20 functional cells after global placement
+gets one group. The other groups of the first 32 are shared among those tiles
+by their cell count, largest remainder first. A tile with several groups is
+cut into strips of equal cell count along its longer spread, and each group
+goes to the median cell of its strip. The last eight groups go one at a time
+to the functional cell farthest from every group placed so far, which
+shortens the longest reach. Each group is set down as one strip on the
+nearest row segment that holds it. The rows are cut around every macro with
+its 20 um halo (section 2.4), so no group stands in a halo, and the stage
+fails if a spare cell lies within 20 um of a macro. The pixel path in the
+north-west, the bank channels with their update engines and the output
+stream's fence in the east all hold groups, as the second picture of the
+final layout shows.
+
+Every input of a spare gate and the data and reset pins of the spare flop are
+tied low, eight inputs at most to a tie cell, which is the kit's fanout
+limit. Outputs are left open. The spare flop stays in reset and its output
+never toggles. Its clock pin is joined to the group clock of the logic
+around it, which is the clock of the nearest functional flop followed up
+through the register enables' gates to a group gate or to the ``pclk`` root.
+A fix that uses it adds its enable in logic and leaves the tree as it is.
+A spare flop on a tie would be an unclocked register, which sign-off's
+constraints check does not allow. The spare gates, the tie cells and the tie
+nets are held against repair. The flops are not held, because a held flop
+stops the tree builder (ODB-0370). The supplies of the spares are joined
+before they are held, since ``global_connect`` skips a held cell.
+
+The placement stage reports the Manhattan distance from each functional cell
+to the centre of its nearest group. Every group holds every kind, so this is
+the distance to the nearest spare of each kind. In run 33 it was at most
+342 um, 213 um at the 95th percentile and 111 um at the median. A fix that
+runs from a driver to a spare and on to a load adds up to about twice the
+largest figure, 700 um of wire, which is about 1.5 kOhm and 120 fF with the
+platform's signal wire values. Driven by the group's sg13g2_buf_8, that costs
+about 0.3 ns at the slow corner, which a path with that much slack can take
+at 100 MHz.
+
+The hand-off views include ``keta_sfp_spares.txt``, which lists each spare
+and tie cell with its master, its origin in um, its orientation and the net
+on each input. A metal-only change reads its spares from that list.
+
+Spares count as follows in the project's checks.
+
+.. table:: Spare cells in the checks
+
+   ==========================  =========================================================================
+   Check                       Treatment
+   ==========================  =========================================================================
+   Gated share                 the 40 spare flops count as flops behind their group gate
+   Scan chains                 spare flops are plain flops off the chains; the floorplan check requires it
+   Floorplan check             requires 40 groups of 15 cells and one spare flop a group
+   Power runs                  spares are in the netlist; only the spare flops' clock pins switch
+   Four-state check            spare outputs are constant from the first cycle, with reset held low
+   ==========================  =========================================================================
+
 8. ECO stage
 ============
 
@@ -1146,5 +1242,5 @@ figures. The points below are open at hand-off.
   cells.
 
 The functional limits of the design, such as shared groups that reach beyond
-the 3x3 window, are listed in the README, section 6, and do not depend on the
+the 3x3 window, are listed in the README, section 8, and do not depend on the
 layout.

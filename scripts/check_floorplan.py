@@ -15,6 +15,8 @@ HALO_UM               = 20.0
 EAST_STRIP_UM         = 60.0
 CHANNEL_UM            = 200.0
 CHAIN_COUNT           = 8
+SPARE_GROUPS          = 40
+SPARE_GROUP_CELLS     = 15
 BANK                  = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 CAL                   = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 SIGNAL_LAYERS         = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -311,8 +313,22 @@ def main():
 
     # Scan chains
     scan_flops = {name for name, c in design["components"].items() if c[0].startswith("sg13g2_sdf")}
-    plain_flops = [name for name, c in design["components"].items() if c[0].startswith("sg13g2_df")]
-    check(not plain_flops, "every flop is a scan flop (%d plain)" % len(plain_flops))
+    plain_flops = [name for name, c in design["components"].items()
+                   if c[0].startswith("sg13g2_df") and not name.startswith("spare_")]
+    spare_flops = {name for name, c in design["components"].items()
+                   if c[0].startswith("sg13g2_df") and name.startswith("spare_")}
+    check(not plain_flops, "every functional flop is a scan flop (%d plain)" % len(plain_flops))
+
+    # Spare groups
+    groups = {}
+    for name in design["components"]:
+        if name.startswith("spare_"):
+            group = "_".join(name.split("_")[:2])
+            groups[group] = groups.get(group, 0) + 1
+    check(len(groups) == SPARE_GROUPS, "%d spare groups (%d planned)" % (len(groups), SPARE_GROUPS))
+    short = sorted(group for group, count in groups.items() if count != SPARE_GROUP_CELLS)
+    check(not short, "each spare group holds its %d cells (%s)" % (SPARE_GROUP_CELLS, ", ".join(short[:5]) or "all"))
+    check(len(spare_flops) == SPARE_GROUPS, "one spare flop a group (%d)" % len(spare_flops))
     check(sorted(c["index"] for c in chains) == list(range(CHAIN_COUNT)),
           "chains 0 to %d present (%d found)" % (CHAIN_COUNT - 1, len(chains)))
     if chains:
@@ -321,6 +337,7 @@ def main():
         stitched = [flop for c in chains for flop in c["flops"]]
         check(set(stitched) == scan_flops and len(stitched) == len(scan_flops),
               "chains hold every scan flop once (%d of %d)" % (len(set(stitched)), len(scan_flops)))
+        check(not spare_flops & set(stitched), "no spare flop on a chain")
         for chain in chains:
             check(chain["length"] == len(chain["flops"]), "chain %d lists its %d flops" % (chain["index"], chain["length"]))
             last = chain["flops"][-1] if chain["flops"] else ""

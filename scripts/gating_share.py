@@ -75,6 +75,7 @@ def main():
     # Flops and the source of their clock
     total = 0
     gated = 0
+    spares = 0
     gates_used = set()
     ungated = collections.Counter()
     for path, cell_name, pins in flat.cells:
@@ -85,6 +86,8 @@ def main():
             print(f"gating_share: FAIL: cannot tell the clock pin of {cell_name}")
             return 1
         total += 1
+        if path.startswith("spare_"):
+            spares += 1
         clock_bits = pins.get(cell.clock_pins[0], [])
         if len(clock_bits) != 1:
             ungated["clock pin unconnected"] += 1
@@ -117,7 +120,7 @@ def main():
             print(f"{'(other sources)':<40} {sum(c for _, c in ungated.most_common()[12:]):>7}")
     print("")
     print(f"{'gated':<10} {gated:>8}")
-    print(f"{'total':<10} {total:>8}")
+    print(f"{'total':<10} {total:>8}   {spares} of them spare flops on their group clocks")
     print(f"{'share':<10} {share:>7.1f}%   limit {LIMIT_PCT:.1f}%")
     print("")
     if share < LIMIT_PCT:

@@ -109,6 +109,14 @@ repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Spares come after the chains and the tie repair, so that they join
+# neither, and ahead of repair and the tree, which then see them.
+source [file dirname [info script]]/spare_cells.tcl
+
+# ----------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------
 
@@ -129,6 +137,7 @@ report_design_area
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_spare_groups $halo_um
 
 # Port paths wait for the tree, since the forwarded clock's pad delay
 # only counts once clocks are propagated, so the slack between

@@ -140,3 +140,15 @@ if {![file exists $picture]} {
     error "no layout picture"
 }
 puts "picture $picture, [file size $picture] bytes"
+
+# Spare groups marked on the placed cells
+set picture $::reports_dir/6_final_spares.png
+file delete $picture
+exec klayout -b -r $script_dir/spare_image.py \
+    -rd def_file=$::results_dir/6_final.def \
+    -rd lefs=$lef_files \
+    -rd png=$picture >@ stdout 2>@ stderr
+if {![file exists $picture]} {
+    error "no spare picture"
+}
+puts "picture $picture, [file size $picture] bytes"

@@ -135,6 +135,44 @@ write_verilog -remove_cells $physical_only $handoff_dir/keta_sfp.v
 write_verilog -include_pwr_gnd $handoff_dir/keta_sfp_power.v
 
 # ----------------------------------------------------------------------
+# Spare list
+# ----------------------------------------------------------------------
+
+# A metal-only change reads each spare's master, place and the nets on
+# its inputs from this list. Outputs are open and left out.
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set spares  {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares [$inst getName]
+    }
+}
+set spares [lsort $spares]
+set output [open $handoff_dir/keta_sfp_spares.txt w]
+puts $output "# Keta-SFP spare cells, written by flow/scripts/7_handoff.tcl"
+puts $output "# Place is the cell's origin in um. Inputs give pin=net."
+puts $output [format "%-20s %-18s %10s %10s %-6s %s" name master x y orient inputs]
+foreach name $spares {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
+            lappend inputs [$mterm getName]=[[$iterm getNet] getName]
+        }
+    }
+    puts $output [format "%-20s %-18s %10.2f %10.2f %-6s %s" $name [[$inst getMaster] getName] \
+                      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] [join $inputs " "]]
+}
+close $output
+if {[llength $spares] == 0} {
+    error "no spare cell in $final_db"
+}
+puts "spare list: [llength $spares] cells"
+
+# ----------------------------------------------------------------------
 # Corner and mode sessions
 # ----------------------------------------------------------------------
 
@@ -178,7 +216,7 @@ unset ::env(HANDOFF_ROLE) ::env(SIGNOFF_MODE)
 # Manifest
 # ----------------------------------------------------------------------
 
-set views {keta_sfp.gds keta_sfp.lef keta_sfp.def keta_sfp.v keta_sfp_power.v}
+set views {keta_sfp.gds keta_sfp.lef keta_sfp.def keta_sfp.v keta_sfp_power.v keta_sfp_spares.txt}
 foreach {corner name} $corner_names {
     lappend views keta_sfp_$name.lib keta_sfp_$name.spef
 }
