@@ -181,8 +181,9 @@ proc remove_fillers_around {points reach_um} {
 # fast one. Read at 1 pF, run 25's ECO saw +0.616 ns of setup where
 # sign-off found -0.085 ns on long nets driven by small repeaters, and
 # hold at the fast corner read kinder than sign-off's. Each corner
-# therefore reads a copy with sign-off's unit.
-set capacitance_units {slow 1.12 fast 0.88}
+# therefore reads a copy with sign-off's unit. The typical corner, which
+# sign-off times too, reads the nominal extraction.
+set capacitance_units {slow 1.12 typ 1 fast 0.88}
 
 proc corner_spef {spef corner} {
     return [file rootname $spef]_$corner.spef
@@ -236,6 +237,15 @@ if {$role eq "timing"} {
             lappend lib_files $::kit_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
             foreach master $::sram_masters {
                 lappend lib_files [runtime_view $::kit_dir/lib/${master}_slow_1p08V_125C.lib]
+            }
+        }
+    } elseif {$corner eq "typ"} {
+        set lib_files [env_or TYP_LIB_FILES ""]
+        if {$lib_files eq ""} {
+            lappend lib_files $::kit_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+            lappend lib_files $::kit_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+            foreach master $::sram_masters {
+                lappend lib_files [runtime_view $::kit_dir/lib/${master}_typ_1p20V_25C.lib]
             }
         }
     } else {
@@ -380,7 +390,7 @@ set chain_margin 0.05
 set setup_margin 0.20
 set max_rounds   [env_or ECO_ROUNDS [expr {$final_session ? 3 : 1}]]
 set modes        {func mbist shift}
-set corners      {slow fast}
+set corners      {slow typ fast}
 set jobs         [env_or NUM_CORES 4]
 
 read_slow_liberty
@@ -508,9 +518,9 @@ proc summary_lines {table label} {
 # input slew. Hold counts the lightest load and setup the heaviest, so
 # a chain errs towards too much hold and too little setup room.
 set cell_delay {
-    sg13g2_dlygate4sd1_1 {slow {0.222 0.394} fast {0.103 0.174}}
-    sg13g2_dlygate4sd2_1 {slow {0.301 0.476} fast {0.144 0.215}}
-    sg13g2_dlygate4sd3_1 {slow {0.584 0.780} fast {0.273 0.352}}
+    sg13g2_dlygate4sd1_1 {slow {0.222 0.394} typ {0.149 0.257} fast {0.103 0.174}}
+    sg13g2_dlygate4sd2_1 {slow {0.301 0.476} typ {0.204 0.322} fast {0.144 0.215}}
+    sg13g2_dlygate4sd3_1 {slow {0.584 0.780} typ {0.386 0.512} fast {0.273 0.352}}
 }
 
 set chains {
