@@ -90,6 +90,77 @@ proc read_constraints {} {
     read_sdc $::sdc_file
     source $::kit_dir/setRC.tcl
     set_via_resistance
+    match_extraction_rc
+}
+
+# ----------------------------------------------------------------------
+# Wire RC against the extraction
+# ----------------------------------------------------------------------
+
+# The platform's setRC.tcl gives Metal5 0.086 fF/um, where the kit's
+# extraction read 0.207 on run 28's routed nets, and Metal5 carried 38%
+# of their long wire. Those nets read up to twice the estimated load once
+# extracted, and small repeaters on them broke the slew limit by over a
+# nanosecond. Its resistance is 1.5 to 6 times the extracted 0.44 ohm/um.
+# Each layer and the placement wire model, which counts vias in its
+# resistance, are scaled to the extraction ({capacitance resistance}),
+# and each corner gets sign-off's capacitance unit on top.
+set ::extraction_rc_scale {
+    Metal2 {0.80 0.17}
+    Metal3 {0.88 0.29}
+    Metal4 {1.11 0.69}
+    Metal5 {2.41 0.64}
+    signal {1.03 0.46}
+    clock  {1.12 0.67}
+}
+set ::corner_cap_unit {slow 1.12 fast 0.88}
+
+proc match_extraction_rc {} {
+    set input [open $::kit_dir/setRC.tcl]
+    set text [read $input]
+    close $input
+    set layers {}
+    foreach {- layer ohms farads} [regexp -all -inline -line \
+            {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text] {
+        dict set layers $layer [list $ohms $farads]
+    }
+    set wires {}
+    foreach {- kind ohms farads} [regexp -all -inline -line \
+            {^\s*set_wire_rc\s+-(signal|clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $text] {
+        dict set wires $kind [list $ohms $farads]
+    }
+    if {![dict exists $layers Metal5] || ![dict exists $wires signal]} {
+        error "no layer or wire RC in the platform's setRC.tcl"
+    }
+
+    set scenes [sta::scenes]
+    set targets {}
+    dict for {corner unit} $::corner_cap_unit {
+        if {$corner in $scenes} {
+            lappend targets [list -corner $corner] $unit
+        }
+    }
+    # A session with the slow views alone is judged for setup
+    if {[llength $targets] == 0} {
+        set targets [list {} [dict get $::corner_cap_unit slow]]
+    }
+
+    foreach {corner_args unit} $targets {
+        dict for {name scale} $::extraction_rc_scale {
+            lassign $scale c_scale r_scale
+            if {[dict exists $layers $name]} {
+                lassign [dict get $layers $name] ohms farads
+                set_layer_rc -layer $name {*}$corner_args \
+                    -resistance  [expr {$ohms * $r_scale}] \
+                    -capacitance [expr {$farads * $c_scale * $unit}]
+            } else {
+                lassign [dict get $wires $name] ohms farads
+                set_wire_rc -$name {*}$corner_args \
+                    -resistance  [expr {$ohms * $r_scale}] \
+                    -capacitance [expr {$farads * $c_scale * $unit}]
+            }
+        }
+    }
 }
 
 # The platform's setRC.tcl gives Via1 to Via4 2 ohms a cut and writes it
