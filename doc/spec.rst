@@ -824,7 +824,10 @@ RTL and the flow.
 15. Status of the figures
 =========================
 
-The figures in this document are derived from the kit's LEF and Liberty data
-and from the unit estimates. None has been measured on a layout yet. Figures
-that rest on the typical SRAM Liberty (section 11.2) are estimates.
-The results of synthesis, layout and sign-off are recorded with each run.
+The figures of this document were first derived from the kit's LEF and
+Liberty data and from the unit estimates. Where a section gives a figure as
+measured, it comes from a layout run that names it, and the Keta-SFP run
+table in ``runs/`` lists each run with its commit. The README's table of
+targets gives the figures of the signed-off release against the limits.
+Figures that rest on the typical SRAM Liberty (section 11.2) remain
+estimates, and so do the power figures, which rest on the SRAM Liberty.
