@@ -586,6 +586,47 @@ buffer's delay, so the stage count sets the insertion delay. At 400 um the
 group gate and its driver put the latest sink at 3.71 ns in run 20, at the
 placement estimate.
 
+The trunk and the branches above the group gates route with the default
+rule, at 0.20 um width and 0.21 um spacing, on Metal2 to Metal5 like every
+other net. On run 28's final layout the 1.57 mm from the pad to the root ran
+50% on Metal5, with the first stage on Metal3 along the core's west edge. In
+the typical corner's extraction, coupling made up 44% to 70% of the
+capacitance of the trunk, the root splitters, the branch drivers and the
+hubs. Metal2 to Metal5 have the same thickness in this stack, and the Metal3
+leg read 0.08 fF/um against 0.19 fF/um on Metal5, so the neighbours rather
+than the layer set the trunk's load.
+
+Run 35 tried the specification's earlier plan at global route, on run 28's
+tree database. The router offers one layer range for every clock net, so
+holding the trunk to Metal5 holds all 2,804 clock nets, with about 123 mm of
+leaf and region wire, to Metal4 and Metal5. A rule of double spacing, the
+usual guard against crosstalk without a shielding command, was tried on the
+49 trunk, root, group gate, branch and hub nets. The table below gives the
+estimates before repair, with the platform's layer values of that time.
+
+.. table:: Clock routing variants at global route (run 35)
+
+   =================================  =========  =======  ========================  ===========  =========
+   Variant                            Wire (mm)  Vias     Trunk and root on Metal5  Latest sink  Setup WNS
+   =================================  =========  =======  ========================  ===========  =========
+   Metal2 to Metal5, default rule     4,066      292,729  61%                       3.548 ns     -0.923 ns
+   Clocks on Metal4 and Metal5        4,068      300,972  80%                       3.335 ns     -0.644 ns
+   Double spacing only                4,120      297,588  0%                        4.488 ns     -0.966 ns
+   Metal4 and Metal5, double spacing  4,114      303,763  79%                       3.380 ns     -1.372 ns
+   =================================  =========  =======  ========================  ===========  =========
+
+The layer range gained 0.21 ns of latest sink on the platform's old layer
+table, which read Metal4 and Metal5 at about half the resistance and
+capacitance of the lower layers, where the extraction does not. It would
+also put three more cuts on each end of every leaf net, whose sinks are held
+to 150 ps of clock-pin slew. With the layers open, the spacing rule drove
+the spaced nets down to Metal2 and Metal3 and made the latest sink 0.94 ns
+later. With the layer range it cost 0.73 ns of setup before repair, for a
+reason not found. No variant went on to detailed route. The trunk therefore
+keeps the default rule and the router's layers, and the specification's
+clock tree section says so. Sign-off does not time crosstalk, so the
+coupling above stays an open point (section 12).
+
 6.4 Balance
 -----------
 
@@ -1234,9 +1275,9 @@ figures. The points below are open at hand-off.
 * Under make, setup at global route is repaired with a margin of 0.0 ns.
   Run 15's routed setup was 0.63 ns worse than the estimate there, and the
   ECO's setup repair made up the difference.
-* The clock trunk is not held to Metal5 as the specification's clock plan
-  describes (section 10 of the Keta-SFP specification). It routes on Metal2
-  to Metal5.
+* The clock trunk and the branches above the group gates route with the
+  default rule. Coupling is 44% to 70% of their capacitance on run 28's
+  layout, and sign-off does not time crosstalk (section 6.3).
 * The skew stage's first round costs about 30 minutes of routing, half of
   it an antenna round that takes out and puts back about 600,000 fill
   cells.

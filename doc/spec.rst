@@ -555,7 +555,7 @@ measures this on the final layout. The die has a seal ring and fill.
 10. Clock tree
 ==============
 
-``pclk`` enters at its west pad and runs on a buffered Metal5 trunk to the
+``pclk`` enters at its west pad and runs on a buffered trunk to the
 root at the middle of the upper bank channel, at about x = 1,180 um and
 y = 1,370 um in core coordinates. The core centre falls on bank row 2, so the
 root moves up into the channel. At the root the tree splits into one branch
@@ -590,7 +590,12 @@ about 2.0 ns, so the clock-gating check leaves about 9 ns less the wire to the
 root.
 
 The trunk is 1.5 mm to 1.8 mm long, depending on where the ``pclk`` pad sits
-in the west pixel group.
+in the west pixel group. The router chooses its layers from Metal2 to Metal5
+like any clock net, and about half of it runs on Metal5. An earlier plan held
+the trunk to Metal5. The router offers one layer range for all clock nets,
+and the four layers have the same thickness in this stack, so the range
+would move every leaf net up without lowering the trunk's load. The physical
+design datasheet, section 6.3, gives the measurements.
 
 Synthesis also gives one leaf clock gate to each register enable, and
 placement puts it beside its registers. The leaf gates stay behind the group
