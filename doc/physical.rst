@@ -826,16 +826,52 @@ not used. Detailed route writes its violation report every five iterations.
 The stage saves its database and then stops on any router violation or antenna
 net.
 
-7.7 Via resistances
--------------------
+7.7 Wire and via parasitics
+---------------------------
 
-The platform's RC script gives Via1 to Via4 2 ohms a cut and writes that into
-the database, where the technology LEF gives 20 ohms. In run 14 the ECO's own
-extraction, with 2 ohms, read a via-heavy path 0.74 ns faster than sign-off
-did. Every stage that reads the constraints, and the ECO's extraction session,
-therefore sets each cut layer back to the technology LEF's resistance after
-the RC script. That is 20 ohms a cut on Via1 to Via4, 4 ohms on TopVia1 and
-2.2 ohms on TopVia2.
+Up to release 1.0 the stages estimated wire load and delay with the
+platform's layer table, which gives Metal5 0.086 fF/um. The kit's extraction
+reads 0.207 fF/um on Metal5, where coupling makes up more than half of a long
+net's capacitance. Run 36 fitted the extraction of run 28's routed database
+against the routed length on each layer, over the 2,598 nets longer than
+200 um. The table below gives the result beside the platform's values.
+
+.. table:: Wire parasitics, platform table against extraction (run 36)
+
+   ======  =======================  ===================  =====================  ===================
+   Layer   Share of long-net wire   Platform C (fF/um)   Extracted C (fF/um)    Platform R (ohm/um)
+   ======  =======================  ===================  =====================  ===================
+   Metal2  10%                      0.169                0.136                  2.54
+   Metal3  21%                      0.183                0.161                  1.54
+   Metal4  31%                      0.166                0.184                  0.63
+   Metal5  38%                      0.086                0.207                  0.68
+   ======  =======================  ===================  =====================  ===================
+
+Extraction reads about 0.44 ohm/um on every layer and 20 ohms a via. Nets
+with more than 60% of their wire on Metal5 read 2.07 times their estimated
+load at the slow corner's capacitance unit of 1.12. Repair at global route
+had therefore left small drivers on nets of 1 mm to 2.2 mm, and run 28's
+routed database read +0.60 ns of setup with the placement estimate and
+-2.85 ns with sign-off's extraction, with 95 pins over their slew limit and
+128 over their capacitance limit. The worst path ran from
+``u_regs.hist_request`` through four such nets to a group gate's enable at
+the root.
+
+From release 1.1 every stage that reads the constraints scales each layer's
+capacitance and resistance and the two wire models to the extraction, and
+multiplies the capacitance by sign-off's unit for each corner, 1.12 at the
+slow corner and 0.88 at the fast one. The factors stand in
+``flow/scripts/load.tcl``. On run 28's tree database the route stage then
+read -3.11 ns before repair on the path that sign-off finds, and its repair
+added 377 buffers and resized 245 cells, against 241 and 10 before.
+
+The platform's RC script also gives Via1 to Via4 2 ohms a cut and writes it
+into the database, where the technology LEF gives 20 ohms. In run 14 the
+ECO's own extraction, with 2 ohms, read a via-heavy path 0.74 ns faster than
+sign-off did. Every stage that reads the constraints, and the ECO's
+extraction session, therefore sets each cut layer back to the technology
+LEF's resistance after the RC script. That is 20 ohms a cut on Via1 to Via4,
+4 ohms on TopVia1 and 2.2 ohms on TopVia2.
 
 7.8 Results
 -----------
