@@ -228,7 +228,7 @@ POWER_CORES   ?= 3
 SIGNOFF_FLAGS ?=
 FINAL         = $(BUILD_DIR)/6_final
 
-.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks ir_access ir_map
+.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks ir_access ir_map stage_timing
 
 # The power runs take about 25 minutes each, so they run beside the full
 # sign-off run, whose own power check serves as the full-load figure. The
@@ -288,6 +288,11 @@ ir_access:
 	    --partial $(SIGNOFF_OUT)/power_partial --mbist $(SIGNOFF_OUT)/power_mbist --ir-config $(SIGNOFF_OUT)/ir_access.toml
 	signoff run $(SIGNOFF_OUT)/ir_access.toml -D build=$(BUILD_DIR) --only power,ir -j $(POWER_CORES) \
 	    --out $(SIGNOFF_OUT)/ir_access
+
+# Setup, hold and electrical misses of each stage's database, timed as
+# the ECO times them, with sign-off's units
+stage_timing:
+	python3 scripts/stage_timing.py --build $(BUILD_DIR) --jobs 9 --output $(REPORT_DIR)/stage_timing.txt
 
 # Drop maps of both rails from the sign-off run's IR tables
 IR_DIR = $(SIGNOFF_OUT)/keta_sfp/ir
