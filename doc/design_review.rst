@@ -196,3 +196,86 @@ sign-off checks by their names in the sign-off report.
        with one raw height below and one above the floor, checked against
        the model), partial run with the floor set as the integration notes
        tell a host
+
+2. Release 1.0 review
+=====================
+
+Release 1.0 (commit e25ed89, run 28) was reviewed after its sign-off, and
+the findings F1 to F6 came from that review. Release 1.1 takes their fixes.
+The table below gives each with its failing case, its fix and the run or
+check that covers it, in the same form as section 1.
+
+.. list-table:: Release 1.0 review findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - ``make signoff`` with no arguments ran every stage on 4 threads,
+       while run 28 routed on 8 and ran the skew stage and the ECO on 10.
+       A run repeats exactly only at the thread count it ran with, so the
+       plain command did not rebuild the release.
+     - medium
+     - The flow settings pin each stage's thread count (8 to routing, 10
+       from the skew stage on), and NUM_CORES no longer changes it. The
+       README and the release notes give the plain command.
+     - run 34, whose synthesis and floorplan repeated run 28's floorplan
+       database byte for byte at the pinned count, and the release run of
+       1.1 from a fresh clone
+   * - F2
+     - Run 28's skew stage database read -2.385 ns of setup with
+       sign-off's units, with 95 pins over slew and 128 over capacitance,
+       while the route stage had read +0.142 ns after its repair. The ECO
+       then carried the closure.
+     - high
+     - The stages estimated wire load with the platform's layer table,
+       which gives Metal5 0.086 fF/um against 0.207 fF/um extracted, and
+       without sign-off's slow capacitance unit. Each layer and the wire
+       models are now scaled to the extraction, with the unit of each
+       corner on top (physical design datasheet, section 7.7).
+     - run 36 (the cause, on run 28's databases), run 34 (routed database
+       at +0.112 ns with sign-off's units and no slew or capacitance miss),
+       ``make stage_timing``
+   * - F3
+     - The ECO timed the slow and fast corners, and sign-off also times the
+       typical corner.
+     - medium
+     - The ECO's timing sessions read the typical views with the nominal
+       extraction, and its delay chains carry typical delays.
+     - run 34 (ECO tables with the typical corner)
+   * - F4
+     - The specification planned a Metal5 trunk, and the trunk routed on
+       Metal2 to Metal5 with no routing rule stated.
+     - medium
+     - The plan now gives the router's layers. The router has one layer
+       range for all clock nets, and a double-spacing rule pushed the
+       trunk down to Metal2 and Metal3 and made the latest sink 0.94 ns
+       later. The trunk keeps the default rule, and its coupling stays an
+       open point (physical design datasheet, section 6.3).
+     - run 35 (global-route variants on run 28's tree database)
+   * - F5
+     - Three surviving mutants only wake a clock group more often, and the
+       bench had no check that a group's clock stops. A fourth, the MBIST
+       result never updated, needs a memory fault.
+     - medium
+     - Sign-off's bench may not reach inside the design, and the group
+       clocks reach no port, so ``tests/clock_stop`` wraps the unchanged
+       bench and checks each group clock against its enable terms and at
+       rest. The bench's memories are the kit's model, which offers no
+       fault at its ports, and planting one would need the bench to write
+       into the model's array. The MBIST fault test stays the run that
+       catches the fourth.
+     - ``tests/clock_stop`` on RTL and the final netlist (mutants 3, 19 and
+       91 fail it), ``tests/mbist_fault``
+   * - F6
+     - The specification said that nothing had been measured on a layout,
+       and the physical design datasheet sent the reader to the wrong
+       README section for the functional limits.
+     - low
+     - Both texts now follow the runs.
+     - the specification's status of the figures, the physical design
+       datasheet's open points

@@ -989,6 +989,27 @@ Spares count as follows in the project's checks.
    Four-state check            spare outputs are constant from the first cycle, with reset held low
    ==========================  =========================================================================
 
+7.10 Plan for a metal-only change
+---------------------------------
+
+A metal-only change on release 1.1 starts from the final database rebuilt
+from the release commit. Every stage runs at the thread count that the flow
+settings pin, so the rebuild repeats the release's databases exactly, and
+sign-off's frozen check can compare the changed layout with it cell by
+cell, fill cells included, with ``keep = ["base_layers", ...]``.
+
+The change takes its cells from the spare list of the release's hand-off
+views, the nearest group of each kind first. For each spare it uses, it
+disconnects the inputs from their tie net and joins them to the nets of the
+fix, and it joins the output to the loads. A spare flop keeps its group
+clock and takes its enable in logic. The change then takes out no fill cell,
+moves and resizes nothing, and reroutes only the nets whose pins changed,
+by incremental global route and detailed route on the saved database. It
+writes its own final database and GDS in a build folder of its own. Finishing
+redraws the metal fill, which the frozen check judges with the metal
+layers. Sign-off then runs every check on the changed layout, the frozen
+check among them.
+
 8. ECO stage
 ============
 
@@ -1011,13 +1032,15 @@ corner.
 
 With several corners loaded, the latency of a forwarded clock mixes them, and
 ``out_clk`` is one. Each corner and mode is therefore timed in a child session
-that loads its own views alone. The slow and fast corners in ``func``,
-``mbist`` and ``shift`` make six sessions, and as many run at a time as the
-flow has cores. Parasitics come from an extraction session of their own, which
+that loads its own views alone. The slow, typical and fast corners in
+``func``, ``mbist`` and ``shift`` make nine sessions, and as many run at a
+time as the stage has threads. Parasitics come from an extraction session of their own, which
 reads the database, sets the via resistances of section 7.7 and extracts with
 the platform's rules into a SPEF. Extraction drops the router's patches from
-the database in memory, so that session saves nothing else. The typical corner
-is not timed here.
+the database in memory, so that session saves nothing else. The slow corner
+reads the SPEF with sign-off's capacitance unit of 1.12 pF, the fast corner
+with 0.88 pF and the typical corner with the nominal 1 pF. Up to release 1.0
+the typical corner was not timed here.
 
 8.3 Setup repair
 ----------------
@@ -1049,13 +1072,13 @@ and heaviest load.
 
 .. table:: Delay cells
 
-   ====================  ====================  ====================
-   Cell                  Slow corner           Fast corner
-   ====================  ====================  ====================
-   sg13g2_dlygate4sd1_1  0.222 ns to 0.394 ns  0.103 ns to 0.174 ns
-   sg13g2_dlygate4sd2_1  0.301 ns to 0.476 ns  0.144 ns to 0.215 ns
-   sg13g2_dlygate4sd3_1  0.584 ns to 0.780 ns  0.273 ns to 0.352 ns
-   ====================  ====================  ====================
+   ====================  ====================  ====================  ====================
+   Cell                  Slow corner           Typical corner        Fast corner
+   ====================  ====================  ====================  ====================
+   sg13g2_dlygate4sd1_1  0.222 ns to 0.394 ns  0.149 ns to 0.257 ns  0.103 ns to 0.174 ns
+   sg13g2_dlygate4sd2_1  0.301 ns to 0.476 ns  0.204 ns to 0.322 ns  0.144 ns to 0.215 ns
+   sg13g2_dlygate4sd3_1  0.584 ns to 0.780 ns  0.386 ns to 0.512 ns  0.273 ns to 0.352 ns
+   ====================  ====================  ====================  ====================
 
 The nine chains, from the lightest, are sd1, sd2, sd3, sd3 with sd1, sd3 with
 sd2, two sd3, two sd3 with sd2, three sd3 and four sd3, where sd1 stands for
@@ -1086,7 +1109,7 @@ again in every corner and mode.
 ----------------------------
 
 Each session fails on a router violation or an antenna net. The second session
-also fails on any hold or setup miss in any mode at either corner. The stage's
+also fails on any hold or setup miss in any mode at any corner. The stage's
 report gives the timing before and after, the cells added and resized, every
 delay cell with its pin, and every pin left unrepaired. The ECO runs so far
 are listed below, with the worst figures over all modes and both corners.
@@ -1307,10 +1330,6 @@ figures. The points below are open at hand-off.
 * Sign-off leaves the kit's extra DRC rule sets out, as it does for a
   release of over 10,000 cells. On run 25's GDS the first of them had not
   ended after five hours.
-* The ECO's timing sessions do not time the typical corner.
-* Under make, setup at global route is repaired with a margin of 0.0 ns.
-  Run 15's routed setup was 0.63 ns worse than the estimate there, and the
-  ECO's setup repair made up the difference.
 * The clock trunk and the branches above the group gates route with the
   default rule. Coupling is 44% to 70% of their capacitance on run 28's
   layout, and sign-off does not time crosstalk (section 6.3).
