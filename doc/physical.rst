@@ -1219,6 +1219,7 @@ built, never committed.
    Parasitics              ``keta_sfp_<corner>.spef``                      slow, typical and fast, one session each
    Timing models           ``keta_sfp_<corner>.lib``                       func mode, one session each
    Constraints             ``keta_sfp_func.sdc`` and the shift and mbist   written for each mode
+   Spare list              ``keta_sfp_spares.txt``                         each spare's master, place and input nets
    Manifest                ``MANIFEST``                                    run, commit, tool version, checksums
    ======================  ==============================================  ============================================
 

@@ -53,6 +53,10 @@ are listed in section 2.
    30   62a85a6  proof           n/a     n/a        n/a       n/a       n/a       n/a    n/a    n/a         1
    31   e25ed89  release bars    all     31,365     +0.412    0.00      +0.050    0      0      653,815     12
    32   fb6cfe6  power and IR    func    31,365     n/a       n/a       n/a       n/a    n/a    653,815     6
+   33   501e224  clock tree      flow    31,013     n/a       n/a       n/a       0      n/a    645,124     8
+   34   807dcbc  ECO             all     31,681     +0.141    0.00      +0.061    0      0      657,802     8, 10
+   35   e25ed89  global route    func    n/a        -0.923    -1.28     -0.083    0      n/a    n/a         2
+   36   e25ed89  stage timing    func    n/a        -2.848    -86.1     n/a       n/a    n/a    n/a         6
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -80,7 +84,16 @@ release, ran the four-state check of commit ab2e1a5 on run 28's final
 netlist and on the RTL. Run 30 proved the MBIST sequencer's assertions at
 commit 62a85a6. Run 31 judged run 28's layout at the release bars, and
 run 32 repeated its power and IR checks with the SRAM power counted by
-access, both in the release clone.
+access, both in the release clone. Run 33 built the placement and the tree
+of commit 501e224 with the spare cells, and stopped in routing when the
+wire model changed. Run 34 is the trial of release 1.1, one ``make
+finish`` at the flow of commit 807dcbc with 8 threads to routing and 10
+from the skew stage on, and its figures are sign-off's timing checks on
+the ECO database. Run 35 tried clock layer ranges and a spacing rule at
+global route on run 28's tree database, and its figures are the unchanged
+variant's estimate before repair. Run 36 timed run 28's stage databases
+with estimates and with the ECO's extraction, and its figures are the
+routed database's with sign-off's units.
 
 2. Records
 ==========
@@ -110,3 +123,4 @@ The records below give cause, fix and the figures before and after.
 * Run 30: proof of the MBIST sequencer's assertions, after the release.
 * Run 31: sign-off of release 1.0 at the release bars.
 * Run 32: static IR drop with the SRAM power counted by access.
+* Runs 33 to 36: spare cells, the wire model and the trial of release 1.1.
