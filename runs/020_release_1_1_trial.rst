@@ -3,9 +3,9 @@
 .. Spare cells, wire model and the trial run of release 1.1
 .. ----------------------------------------------------------------------
 
-=====================================================================
+=======================================================================
 Runs 33 to 36: spare cells, the wire model and the trial of release 1.1
-=====================================================================
+=======================================================================
 
 1. Cause
 ========
