@@ -65,6 +65,12 @@ for points in groups.values():
     top.shapes(marker).insert(pya.Box(x - half, y - half, x + half, y + half))
 view.add_missing_layers()
 
+# Fill and diode cells cover every free site of the final layout, so their
+# outlines are dropped and the functional cells show.
+for cell in layout.each_cell():
+    if cell.name.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+        cell.clear_shapes()
+
 # ----------------------------------------------------------------------
 # Colours
 # ----------------------------------------------------------------------
