@@ -103,3 +103,82 @@ Run 34's ECO found no setup miss and repaired no setup. Its first session
 added 346 delay cells and sized up 17 drivers near their limits, against
 run 28's 414 delay cells, 80 setup cells, 284 resized cells and 206 drivers
 sized up.
+
+The ECO's last session added 41 delay cells and ended with the figures
+below, its own and equal to sign-off's on the same database.
+
+.. code-block:: text
+
+   after    func   slow        0.141      0.000      0.091      0.000      0      0      0
+   after    func   typ         1.939      0.000      0.131      0.000      0      0      0
+   after    func   fast        2.949      0.000      0.061      0.000      0      0      0
+
+3.4 Stage times
+---------------
+
+The stage times of run 34 are below, from the stage logs and the file times
+of the databases, with 8 threads to routing and 10 from the skew stage on.
+
+==============  ========  ==================================================
+Stage           Minutes   Notes
+==============  ========  ==================================================
+Placement       4         spares included
+Clock tree      6
+Route           51        no overflow, no violation, two antenna rounds
+Skew stage      51        two rounds, 0.691 ns to 0.443 ns
+ECO, session 1  39        346 delay cells, 17 drivers sized up
+ECO, session 2  20        41 delay cells
+Finishing       57        seal ring and fill 49 minutes
+==============  ========  ==================================================
+
+The final layout has 31,681 standard cells, 600 of them spare and tie
+cells, with 657,802 um2 of cell area, against 31,365 and 653,815 um2 in
+run 28. ``make handoff`` wrote every view and the spare list of 600 cells
+in 88 s. The test command of the README passed in CI on a fresh clone of
+commit 988c0e5 with HOME unset, in 17 minutes.
+
+3.5 Sign-off
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on run 34's layout at commit
+988c0e5, with 12 threads to sign-off and the power runs and layout checks
+beside it, and took 68 minutes. It ended as below, and
+``runs/run34_signoff.txt`` holds the check lines::
+
+   SIGNOFF PASS keta_sfp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table below gives the main figures beside run 28's.
+
+==============================  ===================  ===================
+Figure                          Run 28               Run 34
+==============================  ===================  ===================
+Setup slack                     +0.412 ns            +0.141 ns
+Hold slack                      +0.050 ns            +0.062 ns
+pclk insertion delay            3.311 ns             3.240 ns
+pclk skew                       0.455 ns             0.434 ns
+Flops behind clock gates        99.0% of 5,632       99.0% of 5,672
+Full-load core power, counted   30.10 mW             30.32 mW
+Idle, partial, MBIST            4.2, 29.5, 56.5%     4.2, 29.8, 56.6%
+Static IR drop, worse rail      0.37%                0.34%
+==============================  ===================  ===================
+
+Of the 40 spare flops, 37 sit behind a group gate and three on the
+``pclk`` root, and the gated share counts them all. The layout checks
+passed, among them the four-state check, the SRAM enable check, the scan
+shift through all eight chains, the MBIST fault test and the group clock
+stop test on the final netlist, and the floorplan check with its spare
+items.
+
+4. What failed or went unchecked
+================================
+
+Run 33 stopped in routing when the wire model changed, so its spares were
+never routed. Run 34 started from run 28's synthesis and floorplan in a kept
+build folder, not from a fresh clone, and ``signoff --release`` was not run
+on it. Setup slack fell from +0.412 ns to +0.141 ns, because the ECO no
+longer repairs setup with its 0.30 ns margin; 0.141 ns is the figure that
+the stages now reach on their own. The spacing rule and the Metal4 to
+Metal5 range of run 35 did not reach detailed route. The stage sessions
+that load one corner scale estimated wire capacitance by the slow unit at
+every corner, which affects only ``make stage_timing`` on the tree
+database. The extra DRC rule sets stay out of sign-off, as in release 1.0.
