@@ -175,9 +175,10 @@ items.
 Run 33 stopped in routing when the wire model changed, so its spares were
 never routed. Run 34 started from run 28's synthesis and floorplan in a kept
 build folder, not from a fresh clone, and ``signoff --release`` was not run
-on it. Setup slack fell from +0.412 ns to +0.141 ns, because the ECO no
-longer repairs setup with its 0.30 ns margin; 0.141 ns is the figure that
-the stages now reach on their own. The spacing rule and the Metal4 to
+on it. Setup slack fell from +0.412 ns to +0.141 ns. The ECO repairs setup
+only where a corner misses, with a margin of 0.30 ns, and in run 28 it did.
+In run 34 nothing missed, so the final slack is the one that the stages
+reach on their own. The spacing rule and the Metal4 to
 Metal5 range of run 35 did not reach detailed route. The stage sessions
 that load one corner scale estimated wire capacitance by the slow unit at
 every corner, which affects only ``make stage_timing`` on the tree
