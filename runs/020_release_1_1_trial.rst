@@ -135,7 +135,7 @@ The final layout has 31,681 standard cells, 600 of them spare and tie
 cells, with 657,802 um2 of cell area, against 31,365 and 653,815 um2 in
 run 28. ``make handoff`` wrote every view and the spare list of 600 cells
 in 88 s. The test command of the README passed in CI on a fresh clone of
-commit 988c0e5 with HOME unset, in 17 minutes.
+commits 988c0e5 and 01664dd with HOME unset, in 17 and 16 minutes.
 
 3.5 Sign-off
 ------------
