@@ -108,14 +108,17 @@ FPGA does for each and how long it must last.
    Datapath reset      writing 1 to CONTROL.SOFT_RESET  16 ``pclk`` cycles      the pixel path, queues, list FIFO and counters
    ==================  ===============================  ======================  ==============================================
 
-``rst_n`` is asynchronous and may change only while ``spi_cs_n`` is high.
-The ``pclk`` domain leaves reset on the third rising edge of ``pclk`` after
-``rst_n`` rises, and a transaction before then returns NOT_READY and has no
-effect. ``pclk`` need not run while ``rst_n`` is low, but it must run for the
-release. A chip reset returns CONTROL, BIN_CONFIG and RAW_FLOOR to 0, so the
-FPGA writes them again after it. The memories keep their contents through
-every reset, so the calibration memory need not be loaded again after a reset
-unless the memory self-test has run.
+``rst_n`` is asynchronous and may change only while ``spi_cs_n`` is high. The
+``pclk`` domain's reset ends with the second rising edge of ``pclk`` after
+``rst_n`` rises, so the third is the first edge that it acts on. A transaction
+whose first rising edge of ``spi_sck`` comes after that third edge is served,
+one whose first edge comes before the second returns NOT_READY, and one in
+between may return either (interface datasheet, section 3.2). ``pclk`` need not
+run while ``rst_n`` is low, but it must run for the release. A chip reset
+returns CONTROL, BIN_CONFIG and RAW_FLOOR to 0, so the FPGA writes them again
+after it. The memories keep their contents through every reset, so the
+calibration memory need not be loaded again after a reset unless the memory
+self-test has run.
 
 The datapath reset is timed by the chip. The FPGA writes CONTROL.SOFT_RESET
 and reads CONTROL until the bit is 0 again. A histogram read, a dump or a
@@ -146,9 +149,9 @@ it is run, must come before the clear and the calibration.
    returns 0x4B535001.
 4. To test the memories, write CONTROL.MBIST and wait for ``mbist_done`` or
    STATUS.MBIST_DONE, about 41,000 cycles (0.41 ms). MBIST_RESULT names the
-   failing memories. No frames may be sent meanwhile.
-5. Write CONTROL.CLEAR and wait until STATUS.CLEAR_BUSY reads 0, which takes
-   8,192 cycles (82 us).
+   failing memories. No frame, dump or clear may run meanwhile.
+5. Write CONTROL.CLEAR and wait until STATUS.CLEAR_BUSY reads 0, which it
+   does within 16 cycles of 8,192 cycles (82 us) after the request.
 6. Write the 1,024 calibration entries over SPI space 1. With no frames
    running each write lands at once, and the load takes about 3 ms at
    20 MHz. Check afterwards that ERRORS.CAL_REFUSED is 0.
@@ -190,8 +193,9 @@ clocks for each are listed below.
 
 A calibration entry holds the offset in bits 31 to 20, the gain in bits 19 to
 8 and the threshold in bits 7 to 0. A histogram read returns the count in
-bits 15 to 0. A write to the histogram space or a command with a reserved bit
-set is ignored and sets ERRORS.BAD_COMMAND.
+bits 15 to 0. A write to the histogram space, a command with space 3 and a
+command with a reserved bit set are ignored and set ERRORS.BAD_COMMAND
+(interface datasheet, section 5.1).
 
 Every transaction shifts out a status nibble at its start. A transaction that
 returns BUSY had its request ignored and must be repeated. NOT_READY means
@@ -212,8 +216,9 @@ if its own output and board delays stay under 5 ns.
 
 ``spi_cs_n`` must fall at least 30 ns before the first rising edge of
 ``spi_sck`` and may rise at any time after the last one. It must then stay high
-for at least 100 ns before the next transaction, which also lets a write be
-acknowledged so that the next transaction does not return BUSY.
+for at least 100 ns before the next transaction, which at a ``pclk`` of
+100 MHz also lets a write be acknowledged so that the next transaction does not
+return BUSY.
 
 ``spi_miso`` changes after each rising edge of ``spi_sck`` and is sampled by
 the master on the next rising edge. At the Keta-SFP pin it is valid at least
@@ -266,7 +271,8 @@ first word with bits 15:1 at 0 after it has set CONTROL.DUMP, and must then
 count the 32,768 words that follow, because a count word of 0 or 1 also has
 bits 15:1 at 0. Count words are ``{pixel[9:0], count[15:0]}``, for pixels 0
 to 1023 and within each pixel bins 0 to 31, and may have idle cycles between
-them. A dump takes at least 32,769 cycles (0.33 ms).
+them. With no frames running, a dump ends within 33,000 cycles (0.33 ms) of
+its request.
 
 List records are held back while a dump runs, and events that find the list
 FIFO full are counted in LIST_DROPS and lost from the list. A dump during
@@ -404,8 +410,8 @@ the chains and are covered by the self-test.
 The self-test runs March C- through the BIST ports of all nine memories, in
 four groups: the calibration memory with banks 0 and 1, then banks 2 and 3,
 banks 4 and 5, and banks 6 and 7. It is started by a register write of
-0x00000020 to CONTROL, with frames stopped. It takes 40,953 cycles in
-simulation, 0.41 ms at 100 MHz. ``mbist_done`` rises at the end, with
+0x00000020 to CONTROL, with no frame, dump or clear running. It takes about
+41,000 cycles (0.41 ms). ``mbist_done`` rises at the end, with
 ``mbist_fail`` if any memory failed, and both stay until the next self-test
 command or chip reset. STATUS.MBIST_DONE and STATUS.MBIST_FAIL follow the
 pins. The failing memories are named in MBIST_RESULT as listed below.
@@ -419,10 +425,11 @@ pins. The failing memories are named in MBIST_RESULT as listed below.
    1 to 8  histogram banks 0 to 7
    ======  ===========================
 
-The test overwrites the histograms and the calibration memory, so a clear and
-a full calibration load must follow it. During the test a calibration access
-over SPI waits until the test ends, and a histogram read returns an
-unspecified count. Register accesses are served as usual. The project's own
+The test overwrites the histograms and the calibration memory, so a clear and a
+full calibration load must follow it. During the test a calibration access over
+SPI waits until the test ends, apart from a read of an entry with a pending
+write, which returns that write at once. Histogram counts read during the test
+are not specified. Register accesses are served as usual. The project's own
 fault test holds one stuck bit and, in a second run, one stuck address line in
 each memory in turn, and each is reported in exactly that memory's bit.
 

@@ -59,10 +59,11 @@ the scan outputs of chains 0 to 7, and every flop is clocked by ``pclk``.
 3.1 Clocks
 ----------
 
-``pclk`` runs at 100 MHz and clocks the whole core apart from the SPI shift
-register. ``out_clk`` is ``pclk`` forwarded from the east edge of the core,
-with the same phase as the output registers. The FPGA samples ``out_valid``
-and ``out_data`` on the rising edge of ``out_clk``.
+``pclk`` runs at up to 100 MHz, and the SPI figures of section 5 hold at
+100 MHz. It clocks the whole core apart from the SPI shift register.
+``out_clk`` is ``pclk`` forwarded from the east edge of the core, with the same
+phase as the output registers. The FPGA samples ``out_valid`` and ``out_data``
+on the rising edge of ``out_clk``.
 
 ``spi_sck`` runs at up to 20 MHz and is asynchronous to ``pclk``. It runs only
 while ``spi_cs_n`` is low. Every SPI access needs ``pclk`` running.
@@ -88,10 +89,14 @@ length and what it clears.
    Datapath reset       CONTROL.SOFT_RESET = 1     16 pclk cycles  the pclk datapath (section 3.3)
    ===================  =========================  ==============  ===========================================================
 
-``rst_n`` is asserted asynchronously. The pclk domain leaves reset on the
-third rising edge of ``pclk`` after ``rst_n`` rises. ``rst_n`` may change only
-while ``spi_cs_n`` is high. A chip reset also clears a request that is crossing
-between the clocks, so an SPI access that was started before it has no effect.
+``rst_n`` is asserted asynchronously. The ``pclk`` domain's reset ends with
+the second rising edge of ``pclk`` after ``rst_n`` rises, so the third is the
+first edge that it acts on. A transaction whose first rising edge of
+``spi_sck`` comes after that third edge is served, one whose first edge comes
+before the second returns NOT_READY, and one in between may return either.
+``rst_n`` may change only while ``spi_cs_n`` is high. A chip reset also clears
+a request that is still crossing between the clocks and a calibration write
+that is still pending (STATUS.CAL_PENDING), and neither then has an effect.
 
 ``spi_cs_n`` high resets only the SPI shifter. The held request, its address
 and data and the acknowledge synchronizer are reset by ``rst_n`` alone, so
@@ -246,10 +251,14 @@ The three spaces are listed below.
    2      histogram     pixel index in bits 14 to 5, bin 4 to 0   8      count in bits 15 to 0 (read only)
    =====  ============  ========================================  =====  ======================================
 
-A write takes effect when its 56th bit has been received; bits after it are
-ignored. A transaction with fewer bits than its command needs has no effect.
-A write to the histogram space and a command with a reserved bit set are
-ignored and set ERRORS.BAD_COMMAND.
+Space 3 is reserved, and a command with it is ignored and sets
+ERRORS.BAD_COMMAND. ADDRESS bits above the field of each space are ignored.
+
+A read hands over its request with its 24th bit, the last address bit, and a
+write with its 56th bit. Later bits are ignored, and a transaction that ends
+before that has no effect and sets no ERRORS bit. A write to the histogram
+space and a command with a reserved bit set are ignored and set
+ERRORS.BAD_COMMAND.
 
 A read returns the 32 data bits on the rising edges that follow its dummy
 bits, so the master clocks 24 + DUMMY + 32 bits. The dummy bits cover the
@@ -258,7 +267,6 @@ the wait for the lanes' own read of that word, which comes at least once in
 every 512 pairs while frames run. These figures hold for ``pclk`` at 100 MHz and
 ``spi_sck`` at 20 MHz or slower. A read whose data has not come back by its first data
 bit returns 0, and the next transaction then reports BUSY until it has.
-Register reads ignore ADDRESS bits 15 to 8.
 
 5.2 Handshake and order
 -----------------------
@@ -295,6 +303,9 @@ transaction, after the acknowledge synchronizer has had two edges. BUSY is
 launched on that edge and NOT_READY on the next. A request that was acknowledged before the transaction
 started therefore never shows as BUSY.
 
+A transaction that is ignored, and a read with a bad command, return 0 in
+their data bits.
+
 6. Registers
 ============
 
@@ -321,10 +332,16 @@ Writing a read-only register is ignored. The register map is below.
    0x10-17  DROP_COUNT0-7   RO      0            15:0 updates dropped by bank queue n, saturating
    =======  ==============  ======  ===========  ==========================================================
 
+Register numbers that the map does not list read 0 and ignore writes.
+
 CONTROL.DUMP, CLEAR, MBIST and SOFT_RESET are commands. Writing 1 starts the
 command, and the bit reads 1 until it has finished (the same as DUMP_BUSY,
 CLEAR_BUSY and MBIST_BUSY). Writing 0 to a command bit has no effect, and
 writing 1 while it runs is ignored. ENABLE and LIST_ENABLE are plain bits.
+
+IN_FRAME is 1 from the first to the last pair of a frame that is taken. A
+write of BIN_CONFIG or LIST_ENABLE during a frame takes effect from one of its
+events on, in raster order, and a write of RAW_FLOOR from one of its pairs on.
 
 ERRORS bits are set by the events named in this document and cleared by
 writing 1.
@@ -359,19 +376,22 @@ is met without drops.
 7.3 Reads, clears and order
 ---------------------------
 
-A histogram read over SPI returns one count. It is served within four cycles
-of its request. The counts of a frame are complete 64 cycles after its last pair,
-so an exact read starts after that. A count read while an update of that pixel and bin is queued
-or in flight may or may not include that update; the order is free.
+A histogram read over SPI returns one count. It is served within four cycles of
+its request. The counts and the counters of a frame are complete 64 cycles
+after its last pair, and FRAME_ERRORS 64 cycles after the pair that cuts the
+frame or runs it long. An exact read starts after that. A count read while an
+update of that pixel and bin is queued or in flight may or may not include that
+update; the order is free.
 
-CONTROL.CLEAR sets every count of every pixel to 0. The clear sweeps the
-1,024 words of each bank, one word per bank every eight cycles, leaving the
-other slots to the queue, so the sweep takes 8,192 cycles and drops no update
-at the sustained rate. An update that has read its word before the clear of
-that word is counted before the clear. An update that reads the word after it
-is counted after the clear. The counts of updates whose events form while the
-clear runs are kept or cleared depending on where the sweep is, so a clear is
-normally given between runs.
+CONTROL.CLEAR sets every count of every pixel to 0. The clear sweeps the 1,024
+words of each bank, one word per bank every eight cycles, leaving the other
+slots to the queue, so the sweep takes 8,192 cycles and drops no update at the
+sustained rate. CLEAR_BUSY falls within 16 cycles of 8,192 cycles after the
+request. An update that has read its word before the clear of that word is
+counted before the clear. An update that reads the word after it is counted
+after the clear. The counts of updates whose events form while the clear runs
+are kept or cleared depending on where the sweep is, so a clear is normally
+given between runs.
 
 The memories power up with random contents. A clear must be run before the
 first run.
@@ -386,7 +406,8 @@ When CONTROL.LIST_ENABLE is 1, each event leaves as one list record on
 ``out_data``, with ``out_valid`` high for one ``out_clk`` cycle. Records leave
 in the order of their events, whether binned or below BASE. An event that
 finds the list FIFO full is left out of the list only, and counted in
-LIST_DROPS. The record format is below.
+LIST_DROPS. Outside a dump, every record of a frame has left 64 cycles after
+its last pair. The record format is below.
 
 .. table:: List record
 
@@ -407,7 +428,8 @@ find the FIFO full are counted in LIST_DROPS), and opens with a header word.
 The header's ENERGY field is 0, which no list record has, so the FPGA can
 find it in the stream. After the header come 32,768 dump words, one for each
 count, for pixels 0 to 1023 and, within each pixel, bins 0 to 31. Dump words
-may have idle cycles between them.
+may have idle cycles between them. With no frames running, a dump ends within
+33,000 cycles of its request.
 
 .. table:: Dump words
 
@@ -437,16 +459,16 @@ A calibration read returns the entry, including a pending write to it.
 10. Memory self-test
 ====================
 
-CONTROL.MBIST runs March C- on all nine memories through their BIST ports.
-The memories are tested in four groups: the calibration memory with banks 0
-and 1, then banks 2 and 3, banks 4 and 5, and banks 6 and 7. The test takes
-about 45,000 cycles. ``mbist_done`` rises when it ends, and ``mbist_fail``
+CONTROL.MBIST runs March C- on all nine memories through their BIST ports. The
+memories are tested in four groups: the calibration memory with banks 0 and 1,
+then banks 2 and 3, banks 4 and 5, and banks 6 and 7. The test takes about
+41,000 cycles (0.41 ms). ``mbist_done`` rises when it ends, and ``mbist_fail``
 with it if any memory failed. MBIST_RESULT names the failing memories.
 ``mbist_done`` and ``mbist_fail`` stay until the next MBIST command or chip
 reset.
 
-The self-test overwrites the histograms and the calibration memory. Frames
-must not be sent while it runs. Pairs are ignored, and a frame in progress
+The self-test overwrites the histograms and the calibration memory. No frame,
+dump or clear may run while it runs. Pairs are ignored, and a frame in progress
 when it starts is dropped without being counted. The receiver waits for the
 next ``pix_sof`` after the test. A calibration and a clear must follow it.
 
@@ -473,5 +495,5 @@ below.
    dump or histogram read against a clear     order free: the count before or after the clear of its word
    DUMP and CLEAR while the other runs        both run; the dump reads each word before or after its clear
    SOFT_RESET with DUMP or CLEAR written      the command is refused and sets ERRORS.REFUSED, or is ignored if it runs
-   SPI access during MBIST                    calibration access waits until the test ends; histogram counts read are not specified
+   SPI access during MBIST                    calibration access waits until the test ends, apart from a read of an entry with a pending write, which returns that write at once; histogram counts read are not specified
    =========================================  =========================================================================

@@ -393,7 +393,8 @@ minimum length and what it clears. Their behaviour at the ports is in section
 
 The chip reset is asserted asynchronously in both domains and needs no clock
 edge to clear them. ``reset_ctrl`` releases the ``pclk`` domain through a
-``sync_2ff``, on the third rising edge of ``pclk`` after ``rst_n`` rises. In
+``sync_2ff``, so its reset ends with the second rising edge of ``pclk`` after
+``rst_n`` rises and the third is the first edge that it acts on. In
 the ``spi_sck`` domain the release needs no synchronizer, because the clock
 does not run while ``spi_cs_n`` is high and ``rst_n`` may change only then.
 This is a listed crossing with a testbench assertion.
@@ -402,10 +403,10 @@ This is a listed crossing with a testbench assertion.
 ``spi_cs_n`` is timed as a recovery check against ``spi_sck``. The request
 toggle, the held command, address and data and the acknowledge synchronizer
 are reset by ``rst_n`` alone, so raising ``spi_cs_n`` right after the last bit
-never clears a request in flight. A write is acknowledged in the ``pclk``
-domain within about 60 ns of its last bit (40 ns to take the request, one cycle
-to answer and the toggle), so 100 ns of ``spi_cs_n`` high lets the next
-transaction start without BUSY.
+never clears a request in flight. At a ``pclk`` of 100 MHz a write is
+acknowledged in the ``pclk`` domain within about 60 ns of its last bit (40 ns
+to take the request, one cycle to answer and the toggle), so 100 ns of
+``spi_cs_n`` high lets the next transaction start without BUSY.
 
 The datapath reset drives ``dp_rst_n`` from ``reset_ctrl`` for 16 cycles. It
 keeps the configuration registers, MBIST results, the calibration memory, a
@@ -719,8 +720,8 @@ all.
    =====  ===============================  ==================
 
 The calibration macro has 512 words and finishes within the first group. With
-the guard cycles and the read pipeline the test takes about 45,000 cycles,
-0.45 ms. A_MEN and A_BIST_MEN stay low for one cycle before and after any
+the guard cycles and the read pipeline the test takes about 41,000 cycles
+(0.41 ms). A_MEN and A_BIST_MEN stay low for one cycle before and after any
 change of A_BIST_EN. The test is started from CONTROL.MBIST and reports on
 ``mbist_done``, ``mbist_fail`` and MBIST_RESULT. MBIST must pass in simulation
 on the final netlist.
