@@ -13,6 +13,7 @@
     "rtl/pad_iovdd.sv",
     "rtl/pad_iovss.sv",
     "rtl/reset_ctrl.sv",
+    "rtl/reset_sync.sv",
     "rtl/spi_slave.sv",
     "rtl/spi_sync.sv",
     "rtl/regs.sv",

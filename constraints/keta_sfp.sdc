@@ -201,6 +201,59 @@ set_max_delay $pclk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------
+# Paths through the clear arcs
+# ----------------------------------------------------------------------
+
+# Sign-off leaves out the arcs from a clear pin to a flop's output. The
+# reset path check and the ECO time them, and these exceptions serve them.
+set clear_pins [get_pins -hierarchical */RESET_B]
+
+if {$mode in {func mbist}} {
+    # The chip reset clears every register of both domains, and the sck
+    # domain from the pad two edges earlier. What its clears change is
+    # taken only by registers that are held in reset.
+    set_false_path -from [get_cells -hierarchical *u_sync_reset.data_out*] -through $clear_pins
+
+    # The datapath reset holds the registers that it clears for 16 cycles,
+    # so what its clears change among them is not taken. These registers
+    # are found as the clear pins that dp_reset_active fans out to, which
+    # the timer reads with the clear arcs still left out.
+    set datapath_start  [get_cells -hierarchical *u_reset_ctrl.dp_reset_active*]
+    set datapath_clears {}
+    foreach pin [all_fanout -flat -endpoints_only -from [get_pins -of_objects $datapath_start -filter "direction == output"]] {
+        if {[string match */RESET_B [get_full_name $pin]]} {
+            lappend datapath_clears $pin
+        }
+    }
+    set datapath_registers [get_cells -of_objects $datapath_clears]
+    set_false_path -from $datapath_start -through $clear_pins \
+        -to [get_pins -of_objects $datapath_registers -filter "direction == input"]
+
+    # access_allow and bist_allow hold every macro's enables and out_valid
+    # low from one edge before the chip reset clears the pclk registers,
+    # and access_allow from the edge that starts the datapath reset. The
+    # clears then ripple to the other macro inputs and the output bus
+    # unread. reset_ctrl asserts it.
+    set macro_inputs [get_pins {*/A_MEN */A_WEN */A_REN */A_ADDR[*] */A_DIN[*] */A_BM[*]
+                                */A_BIST_MEN */A_BIST_WEN */A_BIST_REN */A_BIST_ADDR[*] */A_BIST_DIN[*]}]
+    set_false_path -through $clear_pins -to $macro_inputs
+    set_false_path -through $clear_pins -to [get_ports {out_valid out_data[*]}]
+
+    # rst_n may change only while spi_cs_n is high, when spi_sck stands
+    # still, so no edge takes what it clears in the sck domain. spi_sync
+    # asserts it. Its one pclk path is the synchronizer's first stage.
+    set_false_path -from [get_ports rst_n] -through $clear_pins
+
+    # spi_sck rises only while spi_cs_n is low, so the master never samples
+    # spi_miso once spi_cs_n has cleared it. spi_sync asserts it.
+    set_false_path -from [get_ports spi_cs_n] -through $clear_pins -to [get_ports spi_miso]
+
+    # scan_en is held low in these modes, so no flop takes its scan data
+    # input, which the chains join across the clock domains.
+    set_false_path -through $clear_pins -to [get_pins -hierarchical */SCD]
+}
+
+# ----------------------------------------------------------------------
 # Crossings between pclk and sck
 # ----------------------------------------------------------------------
 

@@ -279,3 +279,53 @@ check that covers it, in the same form as section 1.
      - Both texts now follow the runs.
      - the specification's status of the figures, the physical design
        datasheet's open points
+
+3. Reset crossings
+==================
+
+Two reset-domain crossings were found after release 1.1 was built. Neither
+shows in zero-delay simulation, and sign-off does not time the arcs from a
+clear pin to a flop's output, through which both run. The table below gives
+each in the same form as section 1.
+
+.. list-table:: Reset crossing findings
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A chip reset asserted within a memory's setup time before a rising
+       edge of ``pclk``, in a cycle at whose end a memory writes. The pad
+       cleared every ``pclk`` register at once, so the enables, address,
+       data and mask of the memory changed inside its setup window, and a
+       kept word could be zeroed or a count written into another word. The
+       calibration memory could take a pending write half changed.
+     - high
+     - The ``pclk`` domain takes the chip reset just after an edge, through
+       ``reset_sync``, whose only asynchronous clear is on its first flop.
+       ``access_allow`` holds every memory's enables and ``out_valid`` low
+       from one edge before the chip reset clears and from the edge that
+       starts the datapath reset, so the clears may ripple behind the
+       macro pins unread. A reset given while ``pclk`` is stopped is held
+       and taken at the next edge (specification, section 7).
+     - ``tests/reset_macro`` (random reset points under full load and with
+       a calibration write pending, macro pins and memory contents), the
+       reset path check, the layout run of the change
+   * - R2
+     - ``spi_cs_n`` rising 0 ns to 2 ns after the last ``spi_sck`` edge of
+       a write. It cleared the shifter's counter, command, address and data
+       at once, and the hand-over registers took them on that same edge, so
+       the write could be lost or land at another address.
+     - high
+     - ``spi_cs_n`` clears only ``bit_seen`` and ``spi_miso``. The shifter
+       is on the chip reset and restarts from ``bit_seen`` at a
+       transaction's first edge, so the hand-over registers read no other
+       flop that ``spi_cs_n`` clears. The hold of the path through
+       ``bit_seen``'s clear arc is timed by the reset path check and
+       repaired by the ECO, whose timing sessions time the clear arcs.
+     - the reset path check, the bench's ``spi`` and ``resets`` runs, the
+       layout run of the change

@@ -104,7 +104,7 @@ FPGA does for each and how long it must last.
    Reset               Asserted by                      Minimum length          Clears
    ==================  ===============================  ======================  ==============================================
    Chip reset          ``rst_n`` low                    100 ns                  every register of both clock domains
-   SPI shifter reset   ``spi_cs_n`` high                100 ns                  the SPI bit counter, shift register and decode
+   SPI shifter reset   ``spi_cs_n`` high                100 ns                  the SPI shifter, restarted at the next transaction
    Datapath reset      writing 1 to CONTROL.SOFT_RESET  16 ``pclk`` cycles      the pixel path, queues, list FIFO and counters
    ==================  ===============================  ======================  ==============================================
 
@@ -114,7 +114,10 @@ FPGA does for each and how long it must last.
 whose first rising edge of ``spi_sck`` comes after that third edge is served,
 one whose first edge comes before the second returns NOT_READY, and one in
 between may return either (interface datasheet, section 3.2). ``pclk`` need not
-run while ``rst_n`` is low, but it must run for the release. A chip reset
+run while ``rst_n`` is low, but it must run for the release. The ``pclk``
+domain takes the reset at a rising edge of ``pclk``, the first or second after
+``rst_n`` falls or the first once a stopped ``pclk`` runs again
+(interface datasheet, section 3.2). A chip reset
 returns CONTROL, BIN_CONFIG and RAW_FLOOR to 0, so the FPGA writes them again
 after it. The memories keep their contents through every reset, so the
 calibration memory need not be loaded again after a reset unless the memory

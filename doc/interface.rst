@@ -85,13 +85,17 @@ length and what it clears.
    Reset                Asserted by                Minimum length  Clears
    ===================  =========================  ==============  ===========================================================
    Chip reset           ``rst_n`` low              100 ns          every register of both clock domains (not the memories)
-   SPI shifter reset    ``spi_cs_n`` high          100 ns          the SPI bit counter, shift register and command decode
+   SPI shifter reset    ``spi_cs_n`` high          100 ns          the SPI shifter, which restarts at the next transaction
    Datapath reset       CONTROL.SOFT_RESET = 1     16 pclk cycles  the pclk datapath (section 3.3)
    ===================  =========================  ==============  ===========================================================
 
-``rst_n`` is asserted asynchronously. The ``pclk`` domain's reset ends with
-the second rising edge of ``pclk`` after ``rst_n`` rises, so the third is the
-first edge that it acts on. A transaction whose first rising edge of
+``rst_n`` is asynchronous and clears the ``spi_sck`` domain at once. The
+``pclk`` domain takes the chip reset at a rising edge of ``pclk``, the first or
+the second after ``rst_n`` falls, and clears its registers one edge later. At
+the edge that takes the reset a memory completes the access that was due, and
+after it no memory word changes. A chip reset given while ``pclk`` is stopped
+is taken at the first rising edge once ``pclk`` runs again. The ``pclk`` domain's reset ends with the second rising edge of
+``pclk`` after ``rst_n`` rises, so the third is the first edge that it acts on. A transaction whose first rising edge of
 ``spi_sck`` comes after that third edge is served, one whose first edge comes
 before the second returns NOT_READY, and one in between may return either.
 ``rst_n`` may change only while ``spi_cs_n`` is high. A chip reset also clears
@@ -121,8 +125,9 @@ No port accepts a transfer while the logic behind it is in reset.
   bit NOT_READY (section 5.3) and has no effect.
 * A histogram read, a dump or a clear that arrives during a datapath reset is
   refused. It sets ERRORS.REFUSED, and a histogram read returns 0.
-* ``out_valid`` is low during either reset. A dump or clear that is running
-  when a datapath reset starts is stopped.
+* ``out_valid`` is low from the rising edge of ``pclk`` that takes either
+  reset until the reset ends. A dump or clear that is running when a datapath
+  reset starts is stopped.
 
 The datapath reset clears the pixel receiver, the correction lanes, the
 neighbourhood window, the event former, the bank queues and bank pipelines

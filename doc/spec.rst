@@ -386,24 +386,57 @@ minimum length and what it clears. Their behaviour at the ports is in section
    Reset              Source                  Minimum length  Clears
    =================  ======================  ==============  ====================================================
    Chip reset         ``rst_n`` low           100 ns          every register of both domains, not the memories
-   SPI shifter reset  ``spi_cs_n`` high       100 ns          bit counter, shift register and command decode
+   SPI shifter reset  ``spi_cs_n`` high       100 ns          the transaction start flag and ``spi_miso``
    Datapath reset     CONTROL.SOFT_RESET      16 pclk cycles  pclk datapath, queues, list FIFO, dump, clear sweep
                                                               and the event and frame counters
    =================  ======================  ==============  ====================================================
 
-The chip reset is asserted asynchronously in both domains and needs no clock
-edge to clear them. ``reset_ctrl`` releases the ``pclk`` domain through a
-``sync_2ff``, so its reset ends with the second rising edge of ``pclk`` after
-``rst_n`` rises and the third is the first edge that it acts on. In
-the ``spi_sck`` domain the release needs no synchronizer, because the clock
+In the ``spi_sck`` domain the chip reset clears the registers as soon as
+``rst_n`` falls. Its release there needs no synchronizer, because the clock
 does not run while ``spi_cs_n`` is high and ``rst_n`` may change only then.
 This is a listed crossing with a testbench assertion.
 
-``spi_cs_n`` high resets only the shifter. Its release at the falling edge of
-``spi_cs_n`` is timed as a recovery check against ``spi_sck``. The request
-toggle, the held command, address and data and the acknowledge synchronizer
-are reset by ``rst_n`` alone, so raising ``spi_cs_n`` right after the last bit
-never clears a request in flight. At a ``pclk`` of 100 MHz a write is
+In the ``pclk`` domain ``reset_ctrl`` passes the chip reset through
+``reset_sync``. The pad clears its first flop at once, and a reset that comes
+and goes while ``pclk`` is stopped is held there until ``pclk`` runs. The three
+flops after it have no clear of their own. ``sampled`` takes the first flop at
+each edge. ``data_out`` falls one edge after ``sampled`` and drives ``rst_n``
+and ``dp_rst_n``, so the domain's reset is asserted just after a rising edge of
+``pclk``, the second or third after ``rst_n`` falls. It is held for at least one
+cycle. The reset ends with the second rising edge of ``pclk`` after ``rst_n``
+rises, as with a two-flop synchronizer, and the third is the first edge that it
+acts on. ``settled`` follows ``data_out``, and ``access_out`` is high only when
+``sampled``, ``data_out`` and ``settled`` all are. Only ``sampled`` takes the
+first flop as the pad clears it, so only it can go metastable, and its paths
+are short.
+
+``access_allow``, the AND of ``access_out`` and the inverse of
+``dp_reset_active``, holds A_MEN of all nine memories and the ``out_valid``
+port low. ``bist_allow``, which is ``access_out`` alone, holds A_BIST_MEN low,
+since the datapath reset clears nothing that the self-test drives. Both fall
+one edge before the chip reset clears the registers and rise one edge after it
+ends. ``access_allow`` also falls at the edge that starts the datapath reset
+and rises with its end. The calibration port counts no access as made while
+``access_allow`` is low, so a pending write waits for the reset to end. A memory with both enables low takes none of its
+other inputs, so the clears may ripple through the logic behind its pins for
+longer than a cycle, and a memory never takes a write that is half changed.
+At the edge at which ``access_allow`` falls, a memory completes the access that
+was due. The constraints make the paths through the clear arcs to the macro
+inputs and the output bus false on this ground, which an assertion in
+``reset_ctrl`` checks in every cycle.
+
+``spi_cs_n`` high clears only ``bit_seen``, the flag that marks the first
+edge of a transaction, and ``spi_miso``. Their release at the falling edge of
+``spi_cs_n`` is timed as a recovery check against ``spi_sck``. The bit
+counter, shift register, command, address and status flops are reset by
+``rst_n`` and restart from ``bit_seen`` at the first edge of each transaction,
+which leaves them exactly as a clear would. The request toggle, the held
+command, address and data and the acknowledge synchronizer are reset by
+``rst_n`` alone. On the last edge of a write the hand-over registers therefore
+read no flop that ``spi_cs_n`` clears apart from ``bit_seen``, whose path from
+``spi_cs_n`` through its clear arc is timed for hold by the reset path check
+and repaired by the ECO. Raising ``spi_cs_n`` right after the last bit never
+clears a request in flight. At a ``pclk`` of 100 MHz a write is
 acknowledged in the ``pclk`` domain within about 60 ns of its last bit (40 ns
 to take the request, one cycle to answer and the toggle), so 100 ns of
 ``spi_cs_n`` high lets the next transaction start without BUSY.
@@ -800,6 +833,17 @@ edge. A falling-edge launch would leave 25 ns less 20 ns and 1.5 ns, which is
 about 0.7 ns of the ``spi_sck`` input pad. The rising-edge launch leaves
 28.5 ns, against about 6 ns of pads, tree and flop. Hold at the master is
 covered by the output pad's fast-corner delay.
+
+The timer leaves out the arcs from an asynchronous clear or preset pin to a
+flop's output unless it is told to time them, and sign-off does not. The
+reset path check, ``make reset_paths``, times every path through those arcs in
+each mode and corner with the constraints above, and fails on negative slack.
+The paths that remain after the exceptions of section 7 are of two kinds.
+The datapath reset leaves ``dp_reset_active`` just after an edge and must
+reach the registers that it does not clear within the cycle. In the
+``spi_sck`` domain ``spi_cs_n`` may rise 0 ns after the last edge of a write
+and clear ``bit_seen``, and the hand-over registers and the shifter must hold
+their inputs at that edge. The ECO times the same arcs.
 
 14. Design decisions
 ====================

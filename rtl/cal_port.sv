@@ -6,6 +6,8 @@
 module cal_port (
     input  logic        clock,
     input  logic        rst_n,
+    input  logic        access_allow,
+    input  logic        bist_allow,
 
     input  logic        mbist_busy,
 
@@ -125,7 +127,10 @@ module cal_port (
         write_landed = 1'b0;
         read_served  = 1'b0;
 
-        if (mbist_busy) begin
+        // While access_allow is low no access is made and none is
+        // counted as made, so a pending write or read waits for the reset
+        // to end.
+        if (mbist_busy || !access_allow) begin
         end else if (lane_read) begin
             read_enable  = 1'b1;
             write_enable = write_hits_lane;
@@ -151,6 +156,8 @@ module cal_port (
     sram_cal u_sram_cal (
         .clock              (clock),
         .rst_n              (rst_n),
+        .access_allow       (access_allow),
+        .bist_allow         (bist_allow),
         .memory_enable      (memory_enable),
         .write_enable       (write_enable),
         .read_enable        (read_enable),

@@ -10,6 +10,8 @@ module hist_array #(
     input  logic [7:0]       bank_clock,
     input  logic             rst_n,
     input  logic             dp_rst_n,
+    input  logic             access_allow,
+    input  logic             bist_allow,
 
     input  logic             update_valid,
     input  logic [2:0]       update_bank,
@@ -247,6 +249,8 @@ module hist_array #(
             .clock              (bank_clock[n]),
             .rst_n              (rst_n),
             .dp_rst_n           (dp_rst_n),
+            .access_allow       (access_allow),
+            .bist_allow         (bist_allow),
             .queue_valid        (queue_valid[n]),
             .queue_word         (queue_word[n]),
             .queue_lane         (queue_lane[n]),

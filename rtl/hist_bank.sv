@@ -7,6 +7,8 @@ module hist_bank (
     input  logic        clock,
     input  logic        rst_n,
     input  logic        dp_rst_n,
+    input  logic        access_allow,
+    input  logic        bist_allow,
 
     input  logic        queue_valid,
     input  logic [9:0]  queue_word,
@@ -251,6 +253,8 @@ module hist_bank (
     sram_bank u_bank (
         .clock              (clock),
         .rst_n              (rst_n),
+        .access_allow       (access_allow),
+        .bist_allow         (bist_allow),
         .memory_enable      (memory_enable),
         .write_enable       (write_enable),
         .read_enable        (read_enable),

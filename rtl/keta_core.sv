@@ -56,6 +56,8 @@ module keta_core #(
     wire dp_rst_n;
     wire spi_rst_n;
     wire shifter_rst_n;
+    wire access_allow;
+    wire bist_allow;
     wire dp_reset_active;
     wire soft_reset;
     wire spi_clock;
@@ -70,6 +72,8 @@ module keta_core #(
         .dp_rst_n        (dp_rst_n),
         .spi_rst_n       (spi_rst_n),
         .shifter_rst_n   (shifter_rst_n),
+        .access_allow    (access_allow),
+        .bist_allow      (bist_allow),
         .dp_reset_active (dp_reset_active)
     );
 
@@ -105,6 +109,7 @@ module keta_core #(
 
     spi_slave u_spi_slave (
         .spi_clock         (spi_clock),
+        .spi_rst_n         (spi_rst_n),
         .shifter_rst_n     (shifter_rst_n),
         .spi_mosi          (spi_mosi),
         .spi_miso          (spi_miso),
@@ -362,6 +367,8 @@ module keta_core #(
     cal_port u_cal_port (
         .clock              (front_clock),
         .rst_n              (rst_n),
+        .access_allow       (access_allow),
+        .bist_allow         (bist_allow),
         .mbist_busy         (mbist_busy),
         .lane_read          (lane_read),
         .lane_pair          (lane_pair),
@@ -507,6 +514,8 @@ module keta_core #(
         .bank_clock         (bank_clock),
         .rst_n              (rst_n),
         .dp_rst_n           (dp_rst_n),
+        .access_allow       (access_allow),
+        .bist_allow         (bist_allow),
         .update_valid       (update_valid),
         .update_bank        (update_bank),
         .update_word        (update_word),
@@ -539,6 +548,8 @@ module keta_core #(
         .slot_pending       (slot_pending)
     );
 
+    wire stream_valid;
+
     out_stream u_out_stream (
         .clock             (output_clock),
         .dp_rst_n          (dp_rst_n),
@@ -554,9 +565,14 @@ module keta_core #(
         .dump_group        (dump_group),
         .dump_done         (dump_done),
         .dump_data         (dump_data),
-        .out_valid         (out_valid),
+        .out_valid         (stream_valid),
         .out_data          (out_data),
         .clock_due         (output_due)
     );
+
+    // A reset takes out_valid low at its first edge, before the clears
+    // reach the output registers, so the FPGA never takes a word that a
+    // clear has half changed.
+    assign out_valid = stream_valid && access_allow;
 
 endmodule

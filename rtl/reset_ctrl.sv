@@ -13,11 +13,14 @@ module reset_ctrl (
     output wire  dp_rst_n,
     output wire  spi_rst_n,
     output wire  shifter_rst_n,
+    output wire  access_allow,
+    output wire  bist_allow,
     output logic dp_reset_active
 );
 
     localparam int SOFT_CYCLES = 16;
 
+    logic       chip_access;
     logic       chip_release;
     logic [3:0] soft_count;
 
@@ -25,11 +28,11 @@ module reset_ctrl (
     // Chip reset synchronizer
     // ------------------------------------------------------------------
 
-    sync_2ff u_sync_reset (
-        .clock    (pclk),
-        .reset_n  (rst_n_pad),
-        .data_in  (1'b1),
-        .data_out (chip_release)
+    reset_sync u_sync_reset (
+        .clock      (pclk),
+        .reset_n    (rst_n_pad),
+        .access_out (chip_access),
+        .data_out   (chip_release)
     );
 
     // ------------------------------------------------------------------
@@ -62,5 +65,32 @@ module reset_ctrl (
     assign dp_rst_n      = test_mode ? rst_n_pad : (chip_release && !dp_reset_active);
     assign spi_rst_n     = rst_n_pad;
     assign shifter_rst_n = test_mode ? rst_n_pad : (rst_n_pad && !spi_cs_n);
+
+    // ------------------------------------------------------------------
+    // Memory and output access
+    // ------------------------------------------------------------------
+
+    // access_allow holds the memories' functional enables and out_valid
+    // low from one edge before the chip reset and from the edge that
+    // starts the datapath reset. bist_allow holds the BIST enables low for
+    // the chip reset alone, since the datapath reset clears nothing that
+    // the self-test drives. Their paths are short, so they settle within
+    // the cycle while the clears still ripple through the logic behind
+    // the macro pins, which may take longer.
+    assign access_allow = test_mode || (chip_access && !dp_reset_active);
+    assign bist_allow   = test_mode || chip_access;
+
+    // The constraints leave out the paths through the clear arcs to the
+    // macro inputs and the output bus, on the ground checked here. These
+    // nets change only just after a rising edge, so the falling edge sees
+    // each cycle's values.
+    always @(negedge pclk) begin
+        if (!test_mode && !dp_rst_n) begin
+            assert (!access_allow);
+        end
+        if (!test_mode && !rst_n) begin
+            assert (!bist_allow);
+        end
+    end
 
 endmodule

@@ -79,6 +79,10 @@ module spi_sync (
     // only then, so its release here needs no synchronizer.
     assert property (@(posedge spi_rst_n) test_mode || spi_cs_n);
 
+    // spi_sck rises only while spi_cs_n is low, so nothing that spi_cs_n
+    // clears is taken by an edge of spi_sck after it rises.
+    assert property (@(posedge spi_clock) test_mode || !spi_cs_n);
+
     // ------------------------------------------------------------------
     // Receiving side, pclk
     // ------------------------------------------------------------------

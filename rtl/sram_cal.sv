@@ -6,6 +6,8 @@
 module sram_cal (
     input  logic        clock,
     input  logic        rst_n,
+    input  logic        access_allow,
+    input  logic        bist_allow,
 
     input  logic        memory_enable,
     input  logic        write_enable,
@@ -30,10 +32,19 @@ module sram_cal (
     // ------------------------------------------------------------------
 
     logic [63:0] macro_dout;
+    logic        macro_enable;
+    logic        macro_bist_enable;
+
+    // access_allow and bist_allow are low while a reset clears the
+    // registers behind the macro pins. With A_MEN and A_BIST_MEN low the
+    // macro takes none of its other inputs, which may then still be
+    // settling at the next edge.
+    assign macro_enable      = memory_enable && access_allow;
+    assign macro_bist_enable = bist_memory_enable && bist_allow;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_cal (
         .A_CLK       (clock),
-        .A_MEN       (memory_enable),
+        .A_MEN       (macro_enable),
         .A_WEN       (write_enable),
         .A_REN       (read_enable),
         .A_ADDR      (address),
@@ -43,7 +54,7 @@ module sram_cal (
         .A_BM        (bit_mask),
         .A_BIST_CLK  (clock),
         .A_BIST_EN   (bist_enable),
-        .A_BIST_MEN  (bist_memory_enable),
+        .A_BIST_MEN  (macro_bist_enable),
         .A_BIST_WEN  (bist_write),
         .A_BIST_REN  (bist_read),
         .A_BIST_ADDR (bist_address),
@@ -63,9 +74,9 @@ module sram_cal (
         if (!rst_n) begin
             read_issued <= 1'b0;
         end else if (bist_enable) begin
-            read_issued <= bist_memory_enable && bist_read;
+            read_issued <= macro_bist_enable && bist_read;
         end else begin
-            read_issued <= memory_enable && read_enable;
+            read_issued <= macro_enable && read_enable;
         end
     end
 
