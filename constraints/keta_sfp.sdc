@@ -208,36 +208,27 @@ set_false_path -hold -from [get_ports rst_n]
 # reset path check and the ECO time them, and these exceptions serve them.
 set clear_pins [get_pins -hierarchical */RESET_B]
 
-if {$mode in {func mbist}} {
+if {$mode ne "shift"} {
     # The chip reset clears every register of both domains, and the sck
     # domain from the pad two edges earlier. What its clears change is
-    # taken only by registers that are held in reset.
+    # taken only by registers that are held in reset, and the status
+    # outputs are levels that the board reads at rest.
     set_false_path -from [get_cells -hierarchical *u_sync_reset.data_out*] -through $clear_pins
 
-    # The datapath reset holds the registers that it clears for 16 cycles,
-    # so what its clears change among them is not taken. These registers
-    # are found as the clear pins that dp_reset_active fans out to, which
-    # the timer reads with the clear arcs still left out.
-    set datapath_start  [get_cells -hierarchical *u_reset_ctrl.dp_reset_active*]
-    set datapath_clears {}
-    foreach pin [all_fanout -flat -endpoints_only -from [get_pins -of_objects $datapath_start -filter "direction == output"]] {
-        if {[string match */RESET_B [get_full_name $pin]]} {
-            lappend datapath_clears $pin
-        }
-    }
-    set datapath_registers [get_cells -of_objects $datapath_clears]
-    set_false_path -from $datapath_start -through $clear_pins \
-        -to [get_pins -of_objects $datapath_registers -filter "direction == input"]
+    # The datapath reset's own registers are left out by
+    # constraints/reset_held.tcl, which the reset path check and the ECO
+    # source after this file, since finding them takes a walk through the
+    # netlist.
 
     # access_allow and bist_allow hold every macro's enables and out_valid
     # low from one edge before the chip reset clears the pclk registers,
     # and access_allow from the edge that starts the datapath reset. The
-    # clears then ripple to the other macro inputs and the output bus
-    # unread. reset_ctrl asserts it.
+    # clears then ripple to the other macro inputs, the read registers'
+    # issue flags and the output registers unread. reset_ctrl asserts it.
     set macro_inputs [get_pins {*/A_MEN */A_WEN */A_REN */A_ADDR[*] */A_DIN[*] */A_BM[*]
                                 */A_BIST_MEN */A_BIST_WEN */A_BIST_REN */A_BIST_ADDR[*] */A_BIST_DIN[*]}]
     set_false_path -through $clear_pins -to $macro_inputs
-    set_false_path -through $clear_pins -to [get_ports {out_valid out_data[*]}]
+    set_false_path -through $clear_pins -to [get_pins -hierarchical {*read_issued*/D *u_out_stream.out_valid*/D *u_out_stream.out_data*/D}]
 
     # rst_n may change only while spi_cs_n is high, when spi_sck stands
     # still, so no edge takes what it clears in the sck domain. spi_sync
@@ -287,6 +278,9 @@ if {$mode eq "flow"} {
     set_false_path -from [get_clocks pclk] -to [get_ports spi_miso]
     # SPI inputs captured on pclk through the clock mux occur in test mode only
     set_false_path -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks pclk]
+    # test_mode is static, and the resets that it selects are timed
+    # through their clear arcs in shift mode
+    set_false_path -from [get_ports test_mode] -through $clear_pins
     # scan_en changes only with the 40 ns shift clock, as shift mode times it,
     # so its paths to the scan and clock-gate enables get four pclk cycles here
     set_multicycle_path 4 -setup -from [get_ports {scan_en test_mode}]

@@ -125,8 +125,8 @@ No port accepts a transfer while the logic behind it is in reset.
   bit NOT_READY (section 5.3) and has no effect.
 * A histogram read, a dump or a clear that arrives during a datapath reset is
   refused. It sets ERRORS.REFUSED, and a histogram read returns 0.
-* ``out_valid`` is low from the rising edge of ``pclk`` that takes either
-  reset until the reset ends. A dump or clear that is running when a datapath
+* ``out_valid`` is low from the first rising edge of ``pclk`` after either
+  reset is taken until the reset ends, and ``out_data`` holds its last word. A dump or clear that is running when a datapath
   reset starts is stopped.
 
 The datapath reset clears the pixel receiver, the correction lanes, the

@@ -411,19 +411,25 @@ first flop as the pad clears it, so only it can go metastable, and its paths
 are short.
 
 ``access_allow``, the AND of ``access_out`` and the inverse of
-``dp_reset_active``, holds A_MEN of all nine memories and the ``out_valid``
-port low. ``bist_allow``, which is ``access_out`` alone, holds A_BIST_MEN low,
-since the datapath reset clears nothing that the self-test drives. Both fall
-one edge before the chip reset clears the registers and rise one edge after it
-ends. ``access_allow`` also falls at the edge that starts the datapath reset
-and rises with its end. The calibration port counts no access as made while
-``access_allow`` is low, so a pending write waits for the reset to end. A memory with both enables low takes none of its
-other inputs, so the clears may ripple through the logic behind its pins for
-longer than a cycle, and a memory never takes a write that is half changed.
-At the edge at which ``access_allow`` falls, a memory completes the access that
-was due. The constraints make the paths through the clear arcs to the macro
-inputs and the output bus false on this ground, which an assertion in
-``reset_ctrl`` checks in every cycle.
+``dp_reset_active``, holds A_MEN of all nine memories low. ``bist_allow``,
+which is ``access_out`` alone, holds A_BIST_MEN low, since the datapath reset
+clears nothing that the self-test drives. Both fall one edge before the chip
+reset clears the registers and rise one edge after it ends. ``access_allow``
+also falls at the edge that starts the datapath reset and rises with its end.
+A memory with both enables low takes none of its other inputs, so the clears
+may ripple through the logic behind its pins for longer than a cycle, and a
+memory never takes a write that is half changed. At the edge at which
+``access_allow`` falls, a memory completes the access that was due.
+
+Three kinds of register outside the cleared logic take nothing from it while
+``access_allow`` is low. The read registers' issue flags follow the gated
+enables. The calibration port counts no access as made, so a pending write
+waits for the reset to end. ``out_valid`` and ``out_data`` are on the chip
+reset alone and load no record, so both resets take ``out_valid`` low at an
+edge and no clear reaches the bus while the FPGA may still take a word. A
+histogram read answered while ``dp_reset_active`` is high returns 0. The
+constraints make the paths through the clear arcs to all of these false on
+this ground, which an assertion in ``reset_ctrl`` checks in every cycle.
 
 ``spi_cs_n`` high clears only ``bit_seen``, the flag that marks the first
 edge of a transaction, and ``spi_miso``. Their release at the falling edge of
@@ -835,15 +841,36 @@ about 0.7 ns of the ``spi_sck`` input pad. The rising-edge launch leaves
 covered by the output pad's fast-corner delay.
 
 The timer leaves out the arcs from an asynchronous clear or preset pin to a
-flop's output unless it is told to time them, and sign-off does not. The
-reset path check, ``make reset_paths``, times every path through those arcs in
-each mode and corner with the constraints above, and fails on negative slack.
-The paths that remain after the exceptions of section 7 are of two kinds.
-The datapath reset leaves ``dp_reset_active`` just after an edge and must
-reach the registers that it does not clear within the cycle. In the
-``spi_sck`` domain ``spi_cs_n`` may rise 0 ns after the last edge of a write
-and clear ``bit_seen``, and the hand-over registers and the shifter must hold
-their inputs at that edge. The ECO times the same arcs.
+flop's output unless it is told to time them, and sign-off does not. Every
+stage of the flow times them, and so does the reset path check, ``make
+reset_paths``, in each mode and corner, failing on negative slack. The
+exceptions below stand in the constraints with their reasons. They apply in
+every mode but shift, where the chains run from ``rst_n`` at 40 ns.
+
+.. table:: Paths through the clear arcs left out of timing
+
+   ==================================  ==========================================================
+   Paths                               Reason
+   ==================================  ==========================================================
+   from the chip reset's ``data_out``  every register they reach is held in reset, and the
+                                       status outputs are levels read at rest
+   to the macro inputs, the read       ``access_allow`` and ``bist_allow`` hold the enables low
+   issue flags and the output
+   registers
+   from ``dp_reset_active`` to the     those registers and clock gates are held in reset,
+   registers it clears and to clock    found by ``constraints/reset_held.tcl``
+   gates of only those registers
+   from ``rst_n``                      it changes only while ``spi_sck`` stands still
+   from ``spi_cs_n`` to ``spi_miso``   the master samples ``spi_miso`` only while ``spi_cs_n``
+                                       is low
+   to scan data inputs                 ``scan_en`` is low
+   ==================================  ==========================================================
+
+The paths that remain are of two kinds. The datapath reset leaves
+``dp_reset_active`` just after an edge and must reach the registers that it
+does not clear within the cycle. In the ``spi_sck`` domain ``spi_cs_n`` may rise
+0 ns after the last edge of a write and clear ``bit_seen``, and the hand-over
+registers and the shifter must hold their inputs at that edge.
 
 14. Design decisions
 ====================

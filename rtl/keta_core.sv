@@ -548,11 +548,11 @@ module keta_core #(
         .slot_pending       (slot_pending)
     );
 
-    wire stream_valid;
-
     out_stream u_out_stream (
         .clock             (output_clock),
+        .rst_n             (rst_n),
         .dp_rst_n          (dp_rst_n),
+        .access_allow      (access_allow),
         .list_enable       (list_enable),
         .event_valid       (event_valid),
         .event_record      (event_record),
@@ -565,14 +565,9 @@ module keta_core #(
         .dump_group        (dump_group),
         .dump_done         (dump_done),
         .dump_data         (dump_data),
-        .out_valid         (stream_valid),
+        .out_valid         (out_valid),
         .out_data          (out_data),
         .clock_due         (output_due)
     );
-
-    // A reset takes out_valid low at its first edge, before the clears
-    // reach the output registers, so the FPGA never takes a word that a
-    // clear has half changed.
-    assign out_valid = stream_valid && access_allow;
 
 endmodule

@@ -7,7 +7,9 @@ module out_stream #(
     parameter int LIST_DEPTH = 8
 ) (
     input  logic        clock,
+    input  logic        rst_n,
     input  logic        dp_rst_n,
+    input  logic        access_allow,
 
     input  logic        list_enable,
     input  logic        event_valid,
@@ -286,18 +288,25 @@ module out_stream #(
         end
     end
 
-    always_ff @(posedge clock or negedge dp_rst_n) begin
-        if (!dp_rst_n) begin
+    // The output registers are on the chip reset and take nothing while
+    // access_allow is low. Both resets then take out_valid low at an edge,
+    // and no clear reaches the bus while the FPGA may still take a word.
+    logic send_allowed;
+
+    assign send_allowed = send && access_allow;
+
+    always_ff @(posedge clock or negedge rst_n) begin
+        if (!rst_n) begin
             out_valid <= 1'b0;
-        end else if (send || out_valid) begin
-            out_valid <= send;
+        end else if (send_allowed || out_valid) begin
+            out_valid <= send_allowed;
         end
     end
 
-    always_ff @(posedge clock or negedge dp_rst_n) begin
-        if (!dp_rst_n) begin
+    always_ff @(posedge clock or negedge rst_n) begin
+        if (!rst_n) begin
             out_data <= 26'd0;
-        end else if (send) begin
+        end else if (send_allowed) begin
             out_data <= send_data;
         end
     end

@@ -274,7 +274,9 @@ module regs (
         if (cal_answer) begin
             response_data = request_write ? 32'd0 : cal_read_data;
         end else if (hist_answer) begin
-            response_data = hist_done ? {16'd0, hist_count} : 32'd0;
+            // While the datapath reset clears the banks their outputs may
+            // ripple for more than a cycle, so an answer then is 0.
+            response_data = (hist_done && !dp_reset_active) ? {16'd0, hist_count} : 32'd0;
         end else if (register_access && !request_write) begin
             response_data = register_value;
         end else begin

@@ -265,14 +265,6 @@ if {$role eq "timing"} {
 
     set ::clock_tree_built 1
     read_constraints
-
-    # The timer leaves out the clear and preset arcs unless told. They are
-    # timed here as the reset path check times them, so that the hold of
-    # the last spi_sck edge of a transaction against spi_cs_n clearing
-    # bit_seen, and the datapath reset's one cycle to the macro pins, are
-    # repaired with the rest.
-    set ::sta_preset_clear_arcs_enabled 1
-
     if {$::env(ECO_SPEF) ne ""} {
         read_spef [corner_spef $::env(ECO_SPEF) $corner]
     } else {

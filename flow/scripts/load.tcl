@@ -88,6 +88,14 @@ proc read_constraints {} {
         error "constraints $::sdc_file not found"
     }
     read_sdc $::sdc_file
+
+    # The timer leaves out the clear and preset arcs unless told. Every
+    # stage times them, as the reset path check does, so that repair sees
+    # the datapath reset's paths into the registers that it does not clear
+    # and the hold of the last spi_sck edge against spi_cs_n.
+    source [file dirname $::sdc_file]/reset_held.tcl
+    set ::sta_preset_clear_arcs_enabled 1
+
     source $::kit_dir/setRC.tcl
     set_via_resistance
     match_extraction_rc
