@@ -230,6 +230,13 @@ if {$mode ne "shift"} {
     set_false_path -through $clear_pins -to $macro_inputs
     set_false_path -through $clear_pins -to [get_pins -hierarchical {*read_issued*/D *u_out_stream.out_valid*/D *u_out_stream.out_data*/D}]
 
+    # While dp_reset_active is high, regs answers with every counter, busy
+    # flag and histogram count as the reset leaves it, which it does not
+    # take from the datapath, so the SPI read data takes nothing there that
+    # the clears change.
+    set_false_path -from [get_cells -hierarchical *u_reset_ctrl.dp_reset_active*] -through $clear_pins \
+        -to [get_pins -hierarchical *u_spi_sync.read_data*/D]
+
     # rst_n may change only while spi_cs_n is high, when spi_sck stands
     # still, so no edge takes what it clears in the sck domain. spi_sync
     # asserts it. Its one pclk path is the synchronizer's first stage.
@@ -281,6 +288,10 @@ if {$mode eq "flow"} {
     # test_mode is static, and the resets that it selects are timed
     # through their clear arcs in shift mode
     set_false_path -from [get_ports test_mode] -through $clear_pins
+    # The scan outputs reach the bus in test mode only, where no datapath
+    # reset runs
+    set_false_path -from [get_cells -hierarchical *u_reset_ctrl.dp_reset_active*] -through $clear_pins \
+        -to [get_ports {out_data[*]}]
     # scan_en changes only with the 40 ns shift clock, as shift mode times it,
     # so its paths to the scan and clock-gate enables get four pclk cycles here
     set_multicycle_path 4 -setup -from [get_ports {scan_en test_mode}]

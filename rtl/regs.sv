@@ -226,37 +226,52 @@ module regs (
 
     logic [31:0] register_value;
 
+    // While the datapath reset clears the counters and busy flags they may
+    // ripple for more than a cycle, so a read then returns them as the
+    // reset leaves them.
+    wire             datapath_view    = !dp_reset_active;
+    wire             dump_busy_view   = dump_busy && datapath_view;
+    wire             clear_busy_view  = clear_busy && datapath_view;
+    wire             in_frame_view    = in_frame && datapath_view;
+    wire [31:0]      frame_count_view = frame_count & {32{datapath_view}};
+    wire [15:0]      short_view       = short_frames & {16{datapath_view}};
+    wire [15:0]      long_view        = long_frames & {16{datapath_view}};
+    wire [31:0]      event_count_view = event_count & {32{datapath_view}};
+    wire [31:0]      below_base_view  = below_base & {32{datapath_view}};
+    wire [31:0]      list_drops_view  = list_drops & {32{datapath_view}};
+    wire [15:0]      drop_count_view  = drop_count[number[2:0]] & {16{datapath_view}};
+
     always_comb begin
         register_value = 32'd0;
         case (number)
             NUMBER_ID:           register_value = CHIP_ID;
             NUMBER_CONTROL:      register_value = {26'd0,
                                                    mbist_busy || mbist_start,
-                                                   clear_busy || clear_start,
-                                                   dump_busy || dump_start,
+                                                   clear_busy_view || clear_start,
+                                                   dump_busy_view || dump_start,
                                                    dp_reset_active || soft_reset,
                                                    list_enable,
                                                    enable};
             NUMBER_BIN_CONFIG:   register_value = {12'd0, bin_shift, 1'b0, bin_base};
             NUMBER_STATUS:       register_value = {25'd0,
-                                                   in_frame,
+                                                   in_frame_view,
                                                    cal_pending,
                                                    mbist_fail,
                                                    mbist_done,
                                                    mbist_busy,
-                                                   clear_busy,
-                                                   dump_busy};
+                                                   clear_busy_view,
+                                                   dump_busy_view};
             NUMBER_ERRORS:       register_value = {29'd0, errors};
-            NUMBER_FRAME_COUNT:  register_value = frame_count;
-            NUMBER_FRAME_ERRORS: register_value = {long_frames, short_frames};
-            NUMBER_EVENT_COUNT:  register_value = event_count;
-            NUMBER_BELOW_BASE:   register_value = below_base;
-            NUMBER_LIST_DROPS:   register_value = list_drops;
+            NUMBER_FRAME_COUNT:  register_value = frame_count_view;
+            NUMBER_FRAME_ERRORS: register_value = {long_view, short_view};
+            NUMBER_EVENT_COUNT:  register_value = event_count_view;
+            NUMBER_BELOW_BASE:   register_value = below_base_view;
+            NUMBER_LIST_DROPS:   register_value = list_drops_view;
             NUMBER_MBIST_RESULT: register_value = {23'd0, mbist_result};
             NUMBER_RAW_FLOOR:    register_value = {18'd0, raw_floor};
             default: begin
                 if (number[7:3] == NUMBER_DROP_COUNT) begin
-                    register_value = {16'd0, drop_count[number[2:0]]};
+                    register_value = {16'd0, drop_count_view};
                 end
             end
         endcase
