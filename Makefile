@@ -88,7 +88,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(SYNTH_THREADS)
 
 
-.PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_reset_x ci_mbist_formal ci_clock_stop ci_flow
+.PHONY: all synth synth_report check_sdc early floorplan place cts route skew eco finish handoff pin_list clean ci ci_model ci_function ci_mbist_fault ci_reset_x ci_mbist_formal ci_clock_stop ci_reset_macro ci_reset_formal ci_flow
 
 all: finish
 
@@ -193,7 +193,7 @@ SIGNOFF_OUT ?= $(abspath $(BUILD_DIR)/..)/signoff
 SIGNOFF      = signoff run signoff/keta_sfp.toml -D build=$(BUILD_DIR)
 CI_CORES   ?= 8
 
-ci: ci_model ci_function ci_mbist_fault ci_reset_x ci_mbist_formal ci_clock_stop ci_flow
+ci: ci_model ci_function ci_mbist_fault ci_reset_x ci_mbist_formal ci_clock_stop ci_reset_macro ci_reset_formal ci_flow
 
 ci_model:
 	python3 -m pytest -q tests/test_model.py
@@ -209,6 +209,12 @@ ci_mbist_formal:
 
 ci_clock_stop:
 	python3 tests/clock_stop/run.py --jobs 3 --work $(abspath $(BUILD_DIR)/..)/clock_stop/rtl
+
+ci_reset_macro:
+	python3 tests/reset_macro/run.py --jobs 3 --work $(abspath $(BUILD_DIR)/..)/reset_macro/rtl
+
+ci_reset_formal:
+	python3 tests/reset_formal/run.py --work $(abspath $(BUILD_DIR)/..)/reset_formal
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci_function
@@ -278,6 +284,8 @@ layout_checks:
 	python3 tests/mbist_formal/run.py --work $(abspath $(BUILD_DIR)/..)/mbist_formal || status=1; \
 	python3 tests/clock_stop/run.py --jobs 2 --work $(abspath $(BUILD_DIR)/..)/clock_stop/rtl || status=1; \
 	python3 tests/clock_stop/run.py $(FINAL).v --jobs 2 --work $(abspath $(BUILD_DIR)/..)/clock_stop/netlist || status=1; \
+	python3 tests/reset_macro/run.py --jobs 2 --work $(abspath $(BUILD_DIR)/..)/reset_macro/rtl || status=1; \
+	python3 tests/reset_formal/run.py --work $(abspath $(BUILD_DIR)/..)/reset_formal || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
 

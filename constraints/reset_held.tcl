@@ -89,12 +89,12 @@ if {[info exists ::mode] && $::mode ne "shift"} {
         error "reset_held.tcl: only [llength $held_registers] registers on the datapath reset"
     }
     set held_cells $held_registers
-    set_false_path -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \
+    set_false_path -setup -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \
         -through [get_pins -hierarchical */RESET_B] \
         -to [get_pins -of_objects $held_cells -filter "direction == input"]
     set held_gates [clock_gates_of_held $held_registers]
     if {[llength $held_gates] > 0} {
-        set_false_path -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \
+        set_false_path -setup -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \
             -through [get_pins -hierarchical */RESET_B] \
             -to [get_pins -of_objects $held_gates -filter "lib_pin_name == GATE"]
     }
