@@ -485,6 +485,54 @@ with their reason and with where the assumption behind each is checked.
      - ``flow``
      - ``scan_en`` changes only with the 40 ns shift clock.
      - Repair mode only. Shift mode times these paths at 40 ns.
+   * - False setup path from the chip reset's ``data_out`` through the
+       clear arcs
+     - ``func``, ``mbist``, ``flow``
+     - The chip reset clears every register of both domains, so what its
+       clears change is taken only by registers held in reset. The status
+       outputs are levels read at rest.
+     - Hold stays timed. That every register is cleared by the chip reset
+       follows from the RTL, and ``tests/reset_x`` shows every control
+       output known after it.
+   * - False setup path through the clear arcs to the macro inputs, the
+       read issue flags and the output registers
+     - ``func``, ``mbist``, ``flow``
+     - ``access_allow`` and ``bist_allow`` hold the macro enables low, and
+       the registers load nothing, while the clears ripple.
+     - An assertion in ``reset_ctrl`` checks in every cycle that both are
+       low while a reset is asserted. ``tests/reset_formal`` proves that the
+       registers and macro enables take nothing from the cleared logic then.
+   * - False setup path from ``dp_reset_active`` through the clear arcs to
+       the SPI read data
+     - ``func``, ``mbist``, ``flow``
+     - While ``dp_reset_active`` is high, ``regs`` answers with the values
+       that the reset leaves.
+     - ``tests/reset_formal`` proves the answer independent of the
+       datapath's outputs then.
+   * - False setup path from ``dp_reset_active`` through the clear arcs to
+       the registers and clock gates that the datapath reset holds
+     - ``func``, ``mbist``, ``flow``
+     - Those registers are held in reset while the clears ripple.
+       ``constraints/reset_held.tcl`` finds them by a walk from
+       ``dp_reset_active`` to the clear pins, and the gates whose registers
+       are all among them.
+     - The script stops with an error if it finds fewer than 1,000
+       registers. It runs in every stage and in the reset path check.
+   * - False setup path from ``rst_n``, and from ``spi_cs_n`` to
+       ``spi_miso``, through the clear arcs
+     - ``func``, ``mbist``, ``flow``
+     - ``rst_n`` changes only while ``spi_sck`` stands still, and the master
+       samples ``spi_miso`` only while ``spi_cs_n`` is low.
+     - Assertions in ``spi_sync`` on every ``rst_n`` release and every
+       ``spi_sck`` edge, in every testbench simulation.
+   * - False setup path through the clear arcs to scan data inputs, and in
+       the repair mode from ``test_mode`` and from ``dp_reset_active`` to
+       ``out_data``
+     - ``func``, ``mbist``, ``flow``
+     - ``scan_en`` is low in operation, and the scan outputs reach the bus
+       and the resets follow ``test_mode`` only in test mode.
+     - Case analysis in ``func`` and ``mbist``. Shift mode times these
+       paths at 40 ns.
 
 Sign-off never reads the repair mode, so the exceptions of that mode bind no
 result. The sign-off configuration also lists ``scan_en`` and ``test_mode`` as
