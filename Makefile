@@ -285,6 +285,7 @@ layout_checks:
 	python3 tests/clock_stop/run.py --jobs 2 --work $(abspath $(BUILD_DIR)/..)/clock_stop/rtl || status=1; \
 	python3 tests/clock_stop/run.py $(FINAL).v --jobs 2 --work $(abspath $(BUILD_DIR)/..)/clock_stop/netlist || status=1; \
 	python3 tests/reset_macro/run.py --jobs 2 --work $(abspath $(BUILD_DIR)/..)/reset_macro/rtl || status=1; \
+	python3 tests/reset_macro/run.py $(FINAL).v --jobs 2 --work $(abspath $(BUILD_DIR)/..)/reset_macro/netlist || status=1; \
 	python3 tests/reset_formal/run.py --work $(abspath $(BUILD_DIR)/..)/reset_formal || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL).def --chains $(REPORT_DIR)/scan_chains.rpt || status=1; \
 	exit $$status
