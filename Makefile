@@ -234,7 +234,7 @@ POWER_CORES   ?= 3
 SIGNOFF_FLAGS ?=
 FINAL         = $(BUILD_DIR)/6_final
 
-.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks ir_access ir_map stage_timing
+.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks reset_paths ir_access ir_map stage_timing
 
 # The power runs take about 25 minutes each, so they run beside the full
 # sign-off run, whose own power check serves as the full-load figure. The
@@ -260,14 +260,26 @@ power_runs:
 
 checks: layout_checks signoff_checks
 
-# Checks on sign-off's own results: power ratios and the extracted tree
+# Paths through the flops' asynchronous clear and preset arcs, which the
+# timer leaves out by default, in every mode and corner on sign-off's
+# extracted parasitics
+RESET_PATHS = python3 scripts/reset_paths.py --database $(FINAL).odb \
+              --parasitics $(SIGNOFF_OUT)/keta_sfp/parasitics --jobs 3 \
+              --work $(abspath $(BUILD_DIR)/..)/reset_paths --output $(REPORT_DIR)/reset_paths.txt
+
+# Checks on sign-off's own results: power ratios, the extracted tree and
+# the reset paths
 signoff_checks:
 	status=0; \
 	python3 scripts/power_ratio.py --workload $(SIGNOFF_OUT)/keta_sfp --idle $(SIGNOFF_OUT)/power_idle \
 	    --partial $(SIGNOFF_OUT)/power_partial --mbist $(SIGNOFF_OUT)/power_mbist || status=1; \
 	DATABASE=$(FINAL).odb SPEF=$(SIGNOFF_OUT)/keta_sfp/parasitics/slow_1p08V_125C.spef \
 	    openroad -exit -no_init scripts/clock_tree.tcl || status=1; \
+	$(RESET_PATHS) || status=1; \
 	exit $$status
+
+reset_paths:
+	$(RESET_PATHS)
 
 # Checks on the final layout and netlist alone
 layout_checks:
