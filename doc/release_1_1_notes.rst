@@ -15,8 +15,12 @@ found after the masks are made can be made in metal alone, and takes the
 fixes of the review of release 1.0 (the Keta-SFP design review, section 2).
 The RTL, the constraints, the floorplan and the locked limits are those of
 release 1.0. Only SIGNOFF PASS from the machine's ``signoff`` command counts
-as signed off. The README, section 1, gives the state of the release and
-the commit and run that its figures come from.
+as signed off.
+
+Release 1.1 is commit d839506. Run 37, one ``make signoff`` from a fresh
+clone of that commit at the release bars, ended in SIGNOFF PASS with 30
+checks, and every project check passed beside it. The record "Run 37:
+release run of release 1.1 from a fresh clone" gives its figures.
 
 2. Changes from release 1.0
 ===========================
@@ -56,7 +60,7 @@ build folder. NUM_CORES no longer changes a stage.
 
 .. code-block:: sh
 
-   make signoff SIGNOFF_FLAGS=--record
+   make signoff SIGNOFF_FLAGS=--release
    make handoff
    make ir_map
 

@@ -43,9 +43,10 @@ values that the reset leaves. ``spi_cs_n`` clears only ``bit_seen`` and
 
 Every stage of the flow now times the clear arcs, with the exceptions that
 the specification lists in section 13 and ``constraints/reset_held.tcl``.
-Run 38 is a series of trials of these steps, each built from the worktree's
-RTL to the tree stage on 4 threads, and timed in ``func`` at the slow corner
-with placement parasitics and the clear arcs on.
+Run 38 is a series of trials of these steps, each built from RTL to the
+tree stage on 4 threads and timed in ``func`` at the slow corner with
+placement parasitics and the clear arcs on. The last, at commit 0bfa0dc, went
+on through the route stage.
 
 3. Results
 ==========
@@ -75,10 +76,27 @@ datapath reset. The RTL bench of sign-off passed its 16 runs, and
    reset_macro: 3 runs, 24 resets, seed 22, in 60 s
    reset_macro: PASS
 
+The route stage of commit 0bfa0dc ended with no overflow, no routing
+violation and no antenna violation, at +0.001 ns of setup and -0.429 ns of
+hold in the flow's mode after its repair, against +0.024 ns and -0.233 ns
+in release 1.1's route stage. The reset path check, run on that routed
+database with global-route estimates, passed in every mode and corner::
+
+   mode   corner            setup ns  failing   hold ns  failing
+   func   slow_1p08V_125C      4.152        0     0.365        0
+   func   fast_1p32V_m40C      7.385        0     0.157        0
+   shift  slow_1p08V_125C      7.000        0      none        0
+   reset_paths: PASS
+
+On release 1.1's final layout, with sign-off's extraction and that release's
+constraints, the same check failed with 57,506 endpoints, the worst at
+-23.9 ns from ``rst_n``. Its SPI hand-over held at the fast corner by
++0.210 ns there.
+
 4. Not checked
 ==============
 
-The trials stop at the tree stage and use placement parasitics. The routed
-and extracted layout of the change, the ECO and sign-off have not been run,
-so the figures above are estimates. The reset path check has not yet run on
-a layout of the changed RTL.
+The trials stop at the route stage and use estimated parasitics. The ECO,
+finishing and sign-off of the change were not run in these trials, so the
+figures above are estimates. Run 39, one ``make signoff`` from a fresh
+clone of commit 1b48094, builds them.

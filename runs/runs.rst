@@ -57,6 +57,8 @@ are listed in section 2.
    34   807dcbc  ECO             all     31,681     +0.141    0.00      +0.061    0      0      657,802     8, 10
    35   e25ed89  global route    func    n/a        -0.923    -1.28     -0.083    0      n/a    n/a         2
    36   e25ed89  stage timing    func    n/a        -2.848    -86.1     n/a       n/a    n/a    n/a         6
+   37   d839506  sign-off        all     32,004     +0.141    0.00      +0.062    0      0      659,560     8, 10, 12
+   38   0bfa0dc  route           flow    n/a        +0.001    0.00      -0.429    0      0      n/a         4
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -93,7 +95,12 @@ the ECO database. Run 35 tried clock layer ranges and a spacing rule at
 global route on run 28's tree database, and its figures are the unchanged
 variant's estimate before repair. Run 36 timed run 28's stage databases
 with estimates and with the ECO's extraction, and its figures are the
-routed database's with sign-off's units.
+routed database's with sign-off's units. Run 37 is the release run of
+release 1.1, one ``make signoff`` at the release bars from a fresh clone of
+commit d839506, and its figures are sign-off's, with the cell count and
+area as sign-off counts them. Run 38 built the reset crossings' mend to the
+route stage on 4 threads, and its figures are the route stage's own after
+its repair, in the flow's mode with global-route parasitics.
 
 2. Records
 ==========
@@ -124,3 +131,5 @@ The records below give cause, fix and the figures before and after.
 * Run 31: sign-off of release 1.0 at the release bars.
 * Run 32: static IR drop with the SRAM power counted by access.
 * Runs 33 to 36: spare cells, the wire model and the trial of release 1.1.
+* Run 37: release run of release 1.1 from a fresh clone.
+* Run 38: reset crossings at the memories and the SPI hand-over.
