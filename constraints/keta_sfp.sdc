@@ -201,59 +201,6 @@ set_max_delay $pclk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------
-# Paths through the clear arcs
-# ----------------------------------------------------------------------
-
-# Sign-off leaves out the arcs from a clear pin to a flop's output. The
-# reset path check and every stage of the flow time them, and these
-# exceptions serve them. Each leaves hold timed, since at the edge that
-# starts a reset the signals that mask the clears change with them.
-set clear_pins [get_pins -hierarchical */RESET_B]
-
-if {$mode ne "shift"} {
-    # The chip reset clears every register of both domains, and the sck
-    # domain from the pad two edges earlier. What its clears change is
-    # taken only by registers that are held in reset, and the status
-    # outputs are levels that the board reads at rest.
-    set_false_path -setup -from [get_cells -hierarchical *u_sync_reset.data_out*] -through $clear_pins
-
-    # The datapath reset's own registers are left out by
-    # constraints/reset_held.tcl, which the reset path check and the ECO
-    # source after this file, since finding them takes a walk through the
-    # netlist.
-
-    # access_allow and bist_allow hold every macro's enables and out_valid
-    # low from one edge before the chip reset clears the pclk registers,
-    # and access_allow from the edge that starts the datapath reset. The
-    # clears then ripple to the other macro inputs, the read registers'
-    # issue flags and the output registers unread. reset_ctrl asserts it.
-    set macro_inputs [get_pins {*/A_MEN */A_WEN */A_REN */A_ADDR[*] */A_DIN[*] */A_BM[*]
-                                */A_BIST_MEN */A_BIST_WEN */A_BIST_REN */A_BIST_ADDR[*] */A_BIST_DIN[*]}]
-    set_false_path -setup -through $clear_pins -to $macro_inputs
-    set_false_path -setup -through $clear_pins -to [get_pins -hierarchical {*read_issued*/D *u_out_stream.out_valid*/D *u_out_stream.out_data*/D}]
-
-    # While dp_reset_active is high, regs answers with every counter, busy
-    # flag and histogram count as the reset leaves it, which it does not
-    # take from the datapath, so the SPI read data takes nothing there that
-    # the clears change.
-    set_false_path -setup -from [get_cells -hierarchical *u_reset_ctrl.dp_reset_active*] -through $clear_pins \
-        -to [get_pins -hierarchical *u_spi_sync.read_data*/D]
-
-    # rst_n may change only while spi_cs_n is high, when spi_sck stands
-    # still, so no edge takes what it clears in the sck domain. spi_sync
-    # asserts it. Its one pclk path is the synchronizer's first stage.
-    set_false_path -setup -from [get_ports rst_n] -through $clear_pins
-
-    # spi_sck rises only while spi_cs_n is low, so the master never samples
-    # spi_miso once spi_cs_n has cleared it. spi_sync asserts it.
-    set_false_path -setup -from [get_ports spi_cs_n] -through $clear_pins -to [get_ports spi_miso]
-
-    # scan_en is held low in these modes, so no flop takes its scan data
-    # input, which the chains join across the clock domains.
-    set_false_path -setup -through $clear_pins -to [get_pins -hierarchical */SCD]
-}
-
-# ----------------------------------------------------------------------
 # Crossings between pclk and sck
 # ----------------------------------------------------------------------
 
@@ -287,13 +234,6 @@ if {$mode eq "flow"} {
     set_false_path -from [get_clocks pclk] -to [get_ports spi_miso]
     # SPI inputs captured on pclk through the clock mux occur in test mode only
     set_false_path -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks pclk]
-    # test_mode is static, and the resets that it selects are timed
-    # through their clear arcs in shift mode
-    set_false_path -setup -from [get_ports test_mode] -through $clear_pins
-    # The scan outputs reach the bus in test mode only, where no datapath
-    # reset runs
-    set_false_path -setup -from [get_cells -hierarchical *u_reset_ctrl.dp_reset_active*] -through $clear_pins \
-        -to [get_ports {out_data[*]}]
     # scan_en changes only with the 40 ns shift clock, as shift mode times it,
     # so its paths to the scan and clock-gate enables get four pclk cycles here
     set_multicycle_path 4 -setup -from [get_ports {scan_en test_mode}]

@@ -326,6 +326,6 @@ each in the same form as section 1.
        transaction's first edge, so the hand-over registers read no other
        flop that ``spi_cs_n`` clears. The hold of the path through
        ``bit_seen``'s clear arc is timed by the reset path check and
-       repaired by the ECO, whose timing sessions time the clear arcs.
+       repaired by the flow, whose stages time the clear arcs.
      - the reset path check, the bench's ``spi`` and ``resets`` runs, the
        layout run of the change

@@ -409,8 +409,12 @@ them.
 5.4 Exceptions
 --------------
 
-Every exception in the SDC carries a comment beside it. They are listed below
-with their reason and with where the assumption behind each is checked.
+Every exception in the SDC carries a comment beside it, and so does every
+exception in ``constraints/reset_arcs.tcl``, which the flow's stages and the
+reset path check read after the SDC and sign-off does not read, since it
+does not time the clear arcs. They are listed below with their reason and
+with where the assumption behind each is checked. The rows that name the
+clear arcs are those of ``reset_arcs.tcl``.
 
 .. list-table:: Exceptions
    :header-rows: 1
@@ -513,7 +517,7 @@ with their reason and with where the assumption behind each is checked.
        the registers and clock gates that the datapath reset holds
      - ``func``, ``mbist``, ``flow``
      - Those registers are held in reset while the clears ripple.
-       ``constraints/reset_held.tcl`` finds them by a walk from
+       ``constraints/reset_arcs.tcl`` finds them by a walk from
        ``dp_reset_active`` to the clear pins, and the gates whose registers
        are all among them.
      - The script stops with an error if it finds fewer than 1,000

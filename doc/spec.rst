@@ -428,8 +428,9 @@ waits for the reset to end. ``out_valid`` and ``out_data`` are on the chip
 reset alone and load no record, so both resets take ``out_valid`` low at an
 edge and no clear reaches the bus while the FPGA may still take a word. A
 histogram read answered while ``dp_reset_active`` is high returns 0. The
-constraints make the paths through the clear arcs to all of these false on
-this ground, which an assertion in ``reset_ctrl`` checks in every cycle.
+exceptions of section 13 make the paths through the clear arcs to all of
+these false on this ground, which an assertion in ``reset_ctrl`` checks in
+every cycle.
 
 ``spi_cs_n`` high clears only ``bit_seen``, the flag that marks the first
 edge of a transaction, and ``spi_miso``. Their release at the falling edge of
@@ -441,7 +442,7 @@ command, address and data and the acknowledge synchronizer are reset by
 ``rst_n`` alone. On the last edge of a write the hand-over registers therefore
 read no flop that ``spi_cs_n`` clears apart from ``bit_seen``, whose path from
 ``spi_cs_n`` through its clear arc is timed for hold by the reset path check
-and repaired by the ECO. Raising ``spi_cs_n`` right after the last bit never
+and repaired by the flow. Raising ``spi_cs_n`` right after the last bit never
 clears a request in flight. At a ``pclk`` of 100 MHz a write is
 acknowledged in the ``pclk`` domain within about 60 ns of its last bit (40 ns
 to take the request, one cycle to answer and the toggle), so 100 ns of
@@ -844,8 +845,10 @@ The timer leaves out the arcs from an asynchronous clear or preset pin to a
 flop's output unless it is told to time them, and sign-off does not. Every
 stage of the flow times them, and so does the reset path check, ``make
 reset_paths``, in each mode and corner, failing on negative slack. The
-exceptions below stand in the constraints with their reasons. They apply in
-every mode but shift, where the chains run from ``rst_n`` at 40 ns.
+exceptions below stand with their reasons in ``constraints/reset_arcs.tcl``,
+which the flow's stages and the check read after the SDC. They stay out of
+the SDC, since sign-off does not time these arcs. They apply in every mode
+but shift, where the chains run from ``rst_n`` at 40 ns.
 
 .. table:: Paths through the clear arcs left out of timing
 
@@ -858,7 +861,7 @@ every mode but shift, where the chains run from ``rst_n`` at 40 ns.
    issue flags and the output
    registers
    from ``dp_reset_active`` to the     those registers and clock gates are held in reset,
-   registers it clears and to clock    found by ``constraints/reset_held.tcl``
+   registers it clears and to clock    found by a walk through the netlist
    gates of only those registers
    from ``rst_n``                      it changes only while ``spi_sck`` stands still
    from ``spi_cs_n`` to ``spi_miso``   the master samples ``spi_miso`` only while ``spi_cs_n``

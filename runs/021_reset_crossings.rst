@@ -42,7 +42,7 @@ values that the reset leaves. ``spi_cs_n`` clears only ``bit_seen`` and
 ``spi_miso`` (specification, section 7).
 
 Every stage of the flow now times the clear arcs, with the exceptions that
-the specification lists in section 13 and ``constraints/reset_held.tcl``.
+the specification lists in section 13, in ``constraints/reset_arcs.tcl``.
 Run 38 is a series of trials of these steps, each built from RTL to the
 tree stage on 4 threads and timed in ``func`` at the slow corner with
 placement parasitics and the clear arcs on. The last, at commit 0bfa0dc, went
@@ -69,7 +69,7 @@ after each step. The first row is the first trial, with the reset taken on
 On the last trial the fast corner's hold through the clear arcs was at
 least +0.33 ns, on the bit counter against ``spi_cs_n`` clearing
 ``bit_seen``, and ``shift`` and ``mbist`` had no path under +0.08 ns.
-``reset_held.tcl`` found 4,622 registers and 1,863 clock gates held by the
+The walk of ``reset_arcs.tcl`` found 4,622 registers and 1,863 clock gates held by the
 datapath reset. The RTL bench of sign-off passed its 16 runs, and
 ``tests/reset_macro`` passed its 24 resets on the changed RTL::
 

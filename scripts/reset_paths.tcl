@@ -129,7 +129,7 @@ foreach sdc $sdc_files {
 
 # The datapath reset's own registers are found by a walk through the
 # netlist, which the SDC cannot express
-set held_script [file join [file dirname [lindex $sdc_files 0]] reset_held.tcl]
+set held_script [file join [file dirname [lindex $sdc_files 0]] reset_arcs.tcl]
 if {![file isfile $held_script]} {
     fail "$held_script not found"
 }

@@ -93,7 +93,7 @@ proc read_constraints {} {
     # stage times them, as the reset path check does, so that repair sees
     # the datapath reset's paths into the registers that it does not clear
     # and the hold of the last spi_sck edge against spi_cs_n.
-    source [file dirname $::sdc_file]/reset_held.tcl
+    source [file dirname $::sdc_file]/reset_arcs.tcl
     set ::sta_preset_clear_arcs_enabled 1
 
     source $::kit_dir/setRC.tcl
