@@ -48,7 +48,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-LOAD_FILES   = flow/config.mk flow/scripts/load.tcl constraints/keta_sfp.sdc
+LOAD_FILES   = flow/config.mk flow/scripts/load.tcl constraints/keta_sfp.sdc constraints/reset_arcs.tcl
 
 $(STAMP_DIR)/synth.md5: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTH_FILES) flow/synth/report_synth.tcl)
