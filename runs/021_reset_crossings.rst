@@ -99,4 +99,4 @@ constraints, the same check failed with 57,506 endpoints, the worst at
 The trials stop at the route stage and use estimated parasitics. The ECO,
 finishing and sign-off of the change were not run in these trials, so the
 figures above are estimates. Run 39, one ``make signoff`` from a fresh
-clone of commit 1b48094, builds them.
+clone of commit 4010a3b, builds them.
