@@ -53,8 +53,12 @@ if {$::mode ne "shift"} {
     set_false_path -setup -from [get_ports spi_cs_n] -through $clear_pins -to [get_ports spi_miso]
 
     # scan_en is held low in these modes, so no flop takes its scan data
-    # input, which the chains join across the clock domains.
-    set_false_path -setup -through $clear_pins -to [get_pins -hierarchical */SCD]
+    # input, which the chains join across the clock domains. The scan
+    # flops come in at the floorplan, so the synthesized netlist has none.
+    set scan_inputs [get_pins -quiet -hierarchical */SCD]
+    if {[llength $scan_inputs] > 0} {
+        set_false_path -setup -through $clear_pins -to $scan_inputs
+    }
 }
 
 if {$::mode eq "flow"} {

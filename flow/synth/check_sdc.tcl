@@ -17,6 +17,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 
 read_db $build/1_synth.odb
 read_sdc $::env(PROJECT_DIR)/constraints/keta_sfp.sdc
+source $::env(PROJECT_DIR)/constraints/reset_arcs.tcl
 
 # ----------------------------------------------------------------------
 # Reports
