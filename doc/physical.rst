@@ -1094,6 +1094,13 @@ reads the SPEF with sign-off's capacitance unit of 1.12 pF, the fast corner
 with 0.88 pF and the typical corner with the nominal 1 pF. Up to release 1.0
 the typical corner was not timed here.
 
+Every session of every stage reads ``constraints/reset_arcs.tcl`` after the
+SDC and times the arcs from the flops' clear pins to their outputs, which
+the timer leaves out by default. Repair therefore sees the datapath reset's
+paths into the registers that it does not clear, and the hold of the last
+``spi_sck`` edge of a transaction against ``spi_cs_n`` clearing ``bit_seen``,
+as the reset path check times them after sign-off.
+
 8.3 Setup repair
 ----------------
 
