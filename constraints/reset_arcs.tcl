@@ -19,20 +19,33 @@ if {![info exists ::mode]} {
 
 set clear_pins [get_pins -hierarchical */RESET_B]
 
+# Each exception names the data endpoints it covers. A path that ends at a
+# clear pin is a recovery check, which passes no clear arc, and must stay
+# timed, so no exception may end at one.
+set macro_inputs [get_pins {*/A_MEN */A_WEN */A_REN */A_ADDR[*] */A_DIN[*] */A_BM[*]
+                            */A_BIST_MEN */A_BIST_WEN */A_BIST_REN */A_BIST_ADDR[*] */A_BIST_DIN[*]}]
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] \
+                      -filter "lib_pin_name == GATE"]
+set data_endpoints [concat [all_registers -data_pins] $macro_inputs $gate_enables [all_outputs]]
+
 if {$::mode ne "shift"} {
     # The chip reset clears every register of both domains, and the sck
-    # domain from the pad two edges earlier. What its clears change is
+    # domain from the pad an edge or two earlier. What its clears change is
     # taken only by registers that are held in reset, and the status
     # outputs are levels that the board reads at rest.
-    set_false_path -setup -from [get_cells -hierarchical *u_sync_reset.data_out*] -through $clear_pins
+    set_false_path -setup -from [get_cells -hierarchical *u_sync_reset.data_out*] -through $clear_pins \
+        -to $data_endpoints
 
-    # access_allow and bist_allow hold every macro's enables and out_valid
-    # low from one edge before the chip reset clears the pclk registers,
-    # and access_allow from the edge that starts the datapath reset. The
+    # The output registers' clear follows one edge later, when out_valid
+    # is already low from an edge
+    set_false_path -setup -from [get_cells -hierarchical *u_sync_reset.settled*] -through $clear_pins \
+        -to $data_endpoints
+
+    # access_allow and bist_allow hold every macro's enables and the output
+    # registers' loads from the edge that starts the chip reset, and
+    # access_allow from the edge that starts the datapath reset. The
     # clears then ripple to the other macro inputs, the read registers'
     # issue flags and the output registers unread. reset_ctrl asserts it.
-    set macro_inputs [get_pins {*/A_MEN */A_WEN */A_REN */A_ADDR[*] */A_DIN[*] */A_BM[*]
-                                */A_BIST_MEN */A_BIST_WEN */A_BIST_REN */A_BIST_ADDR[*] */A_BIST_DIN[*]}]
     set_false_path -setup -through $clear_pins -to $macro_inputs
     set_false_path -setup -through $clear_pins -to [get_pins -hierarchical {*read_issued*/D *u_out_stream.out_valid*/D *u_out_stream.out_data*/D}]
 
@@ -46,7 +59,7 @@ if {$::mode ne "shift"} {
     # rst_n may change only while spi_cs_n is high, when spi_sck stands
     # still, so no edge takes what it clears in the sck domain. spi_sync
     # asserts it. Its one pclk path is the synchronizer's first stage.
-    set_false_path -setup -from [get_ports rst_n] -through $clear_pins
+    set_false_path -setup -from [get_ports rst_n] -through $clear_pins -to $data_endpoints
 
     # spi_sck rises only while spi_cs_n is low, so the master never samples
     # spi_miso once spi_cs_n has cleared it. spi_sync asserts it.
@@ -64,7 +77,7 @@ if {$::mode ne "shift"} {
 if {$::mode eq "flow"} {
     # test_mode is static, and the resets that it selects are timed
     # through their clear arcs in shift mode
-    set_false_path -setup -from [get_ports test_mode] -through $clear_pins
+    set_false_path -setup -from [get_ports test_mode] -through $clear_pins -to $data_endpoints
 
     # The scan outputs reach the bus in test mode only, where no datapath
     # reset runs
@@ -162,7 +175,7 @@ if {$::mode ne "shift"} {
     }
     set_false_path -setup -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \
         -through $clear_pins \
-        -to [get_pins -of_objects $held_registers -filter "direction == input"]
+        -to [get_pins -of_objects $held_registers -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
     set held_gates [clock_gates_of_held $held_registers]
     if {[llength $held_gates] > 0} {
         set_false_path -setup -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \

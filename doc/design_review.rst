@@ -308,8 +308,8 @@ each in the same form as section 1.
      - The ``pclk`` domain takes the chip reset just after an edge, through
        ``reset_sync``, whose only asynchronous clear is on its first flop.
        ``access_allow`` holds every memory's enables and ``out_valid`` low
-       from one edge before the chip reset clears and from the edge that
-       starts the datapath reset, so the clears may ripple behind the
+       from the edge that starts the chip reset or the datapath reset
+       until one edge after it ends, so the clears may ripple behind the
        macro pins unread. A reset given while ``pclk`` is stopped is held
        and taken at the next edge (specification, section 7).
      - ``tests/reset_macro`` (random reset points under full load and with

@@ -91,7 +91,7 @@ length and what it clears.
 
 ``rst_n`` is asynchronous and clears the ``spi_sck`` domain at once. The
 ``pclk`` domain takes the chip reset at a rising edge of ``pclk``, the first or
-the second after ``rst_n`` falls, and clears its registers one edge later. At
+the second after ``rst_n`` falls, and clears its registers just after it. At
 the edge that takes the reset a memory completes the access that was due, and
 after it no memory word changes. A chip reset given while ``pclk`` is stopped
 is taken at the first rising edge once ``pclk`` runs again. The ``pclk`` domain's reset ends with the second rising edge of

@@ -398,23 +398,23 @@ This is a listed crossing with a testbench assertion.
 
 In the ``pclk`` domain ``reset_ctrl`` passes the chip reset through
 ``reset_sync``. The pad clears its first flop at once, and a reset that comes
-and goes while ``pclk`` is stopped is held there until ``pclk`` runs. The three
-flops after it have no clear of their own. ``sampled`` takes the first flop at
-each edge. ``data_out`` falls one edge after ``sampled`` and drives ``rst_n``
-and ``dp_rst_n``, so the domain's reset is asserted just after a rising edge of
-``pclk``, the second or third after ``rst_n`` falls. It is held for at least one
+and goes while ``pclk`` is stopped is held there until ``pclk`` runs. The two
+flops after it have no clear of their own. ``data_out``, the synchronizer's
+second stage, takes the first flop at each edge and drives ``rst_n`` and
+``dp_rst_n``, so the domain's reset is asserted just after a rising edge of
+``pclk``, the first or second after ``rst_n`` falls, and held for at least one
 cycle. The reset ends with the second rising edge of ``pclk`` after ``rst_n``
-rises, as with a two-flop synchronizer, and the third is the first edge that it
-acts on. ``settled`` follows ``data_out``, and ``access_out`` is high only when
-``sampled``, ``data_out`` and ``settled`` all are. Only ``sampled`` takes the
-first flop as the pad clears it, so only it can go metastable, and its paths
-are short.
+rises, and the third is the first edge that it acts on. ``settled`` follows
+``data_out``, and ``access_out`` is high only when both are. ``data_out`` takes
+the first flop also as the pad clears it and may go metastable then. It
+resolves within the slack of its paths, which the reset path check times.
 
 ``access_allow``, the AND of ``access_out`` and the inverse of
 ``dp_reset_active``, holds A_MEN of all nine memories low. ``bist_allow``,
 which is ``access_out`` alone, holds A_BIST_MEN low, since the datapath reset
-clears nothing that the self-test drives. Both fall one edge before the chip
-reset clears the registers and rise one edge after it ends. ``access_allow``
+clears nothing that the self-test drives. Both fall at the edge at which the
+chip reset clears the registers and rise one edge after it ends, so even a
+reset of one cycle holds the memories for two edges. ``access_allow``
 also falls at the edge that starts the datapath reset and rises with its end.
 A memory with both enables low takes none of its other inputs, so the clears
 may ripple through the logic behind its pins for longer than a cycle, and a

@@ -53,6 +53,7 @@ module keta_core #(
     // ------------------------------------------------------------------
 
     wire rst_n;
+    wire output_rst_n;
     wire dp_rst_n;
     wire spi_rst_n;
     wire shifter_rst_n;
@@ -69,6 +70,7 @@ module keta_core #(
         .test_mode       (test_mode),
         .soft_reset      (soft_reset),
         .rst_n           (rst_n),
+        .output_rst_n    (output_rst_n),
         .dp_rst_n        (dp_rst_n),
         .spi_rst_n       (spi_rst_n),
         .shifter_rst_n   (shifter_rst_n),
@@ -550,7 +552,7 @@ module keta_core #(
 
     out_stream u_out_stream (
         .clock             (output_clock),
-        .rst_n             (rst_n),
+        .rst_n             (output_rst_n),
         .dp_rst_n          (dp_rst_n),
         .access_allow      (access_allow),
         .list_enable       (list_enable),

@@ -288,9 +288,10 @@ module out_stream #(
         end
     end
 
-    // The output registers are on the chip reset and take nothing while
-    // access_allow is low. Both resets then take out_valid low at an edge,
-    // and no clear reaches the bus while the FPGA may still take a word.
+    // The output registers take nothing while access_allow is low, and
+    // their clear comes one edge after the chip reset's. Both resets then
+    // take out_valid low at an edge, and no clear reaches the bus while the
+    // FPGA may still take a word.
     logic send_allowed;
 
     assign send_allowed = send && access_allow;

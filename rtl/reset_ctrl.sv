@@ -10,6 +10,7 @@ module reset_ctrl (
     input  wire  test_mode,
     input  wire  soft_reset,
     output wire  rst_n,
+    output wire  output_rst_n,
     output wire  dp_rst_n,
     output wire  spi_rst_n,
     output wire  shifter_rst_n,
@@ -22,6 +23,7 @@ module reset_ctrl (
 
     logic       chip_access;
     logic       chip_release;
+    logic       chip_settled;
     logic [3:0] soft_count;
 
     // ------------------------------------------------------------------
@@ -32,7 +34,8 @@ module reset_ctrl (
         .clock      (pclk),
         .reset_n    (rst_n_pad),
         .access_out (chip_access),
-        .data_out   (chip_release)
+        .data_out   (chip_release),
+        .settled    (chip_settled)
     );
 
     // ------------------------------------------------------------------
@@ -62,6 +65,7 @@ module reset_ctrl (
     // dp_reset_active is cleared through its own reset pin by rst_n, so it
     // always falls after rst_n does and the AND below cannot pulse high.
     assign rst_n         = test_mode ? rst_n_pad : chip_release;
+    assign output_rst_n  = test_mode ? rst_n_pad : chip_settled;
     assign dp_rst_n      = test_mode ? rst_n_pad : (chip_release && !dp_reset_active);
     assign spi_rst_n     = rst_n_pad;
     assign shifter_rst_n = test_mode ? rst_n_pad : (rst_n_pad && !spi_cs_n);
@@ -71,8 +75,7 @@ module reset_ctrl (
     // ------------------------------------------------------------------
 
     // access_allow holds the memories' functional enables and out_valid
-    // low from one edge before the chip reset and from the edge that
-    // starts the datapath reset. bist_allow holds the BIST enables low for
+    // low from the edge that starts the chip reset or the datapath reset. bist_allow holds the BIST enables low for
     // the chip reset alone, since the datapath reset clears nothing that
     // the self-test drives. Their paths are short, so they settle within
     // the cycle while the clears still ripple through the logic behind

@@ -7,12 +7,11 @@ module reset_sync (
     input  wire  clock,
     input  wire  reset_n,
     output wire  access_out,
-    output logic data_out
+    output logic data_out,
+    output logic settled
 );
 
     logic first_stage;
-    logic sampled;
-    logic settled;
 
     // ------------------------------------------------------------------
     // Reset capture
@@ -32,23 +31,21 @@ module reset_sync (
     // Domain reset and access
     // ------------------------------------------------------------------
 
-    // None of these has an asynchronous clear, so the domain reset and
-    // access_out change only just after a rising edge. sampled alone
-    // takes first_stage as the pad clears it and may go metastable then,
-    // and its paths are short. data_out falls one edge after sampled, and
-    // rises on the second edge after the pad releases, as a two-flop
-    // synchronizer would. It reads first_stage only while sampled is low,
-    // when first_stage falls only on a second reset within a cycle of the
-    // first, and access_out is low then.
+    // Neither flop has an asynchronous clear, so the domain reset and
+    // access_out change only just after a rising edge. data_out is the
+    // synchronizer's second stage. It also takes first_stage as the pad
+    // clears it and may go metastable then; it resolves within the slack of
+    // its paths, which the reset path check times.
     always_ff @(posedge clock) begin
-        sampled  <= first_stage;
-        data_out <= sampled || (first_stage && !data_out);
+        data_out <= first_stage;
         settled  <= data_out;
     end
 
-    // access_out falls one edge before data_out clears the domain and
-    // rises one edge after data_out releases it, so the clears have a
-    // cycle more to settle behind the memory pins than data_out is low.
-    assign access_out = sampled && data_out && settled;
+    // access_out falls with data_out and rises one edge after it, so a
+    // reset of a single cycle, as one given with the clock stopped leaves,
+    // still holds the memories for two edges while its clears settle.
+    // settled, one edge behind data_out, resets what must change only after
+    // access_out has taken it down at an edge.
+    assign access_out = data_out && settled;
 
 endmodule
