@@ -19,14 +19,12 @@ if {![info exists ::mode]} {
 
 set clear_pins [get_pins -hierarchical */RESET_B]
 
-# Each exception names the data endpoints it covers. A path that ends at a
-# clear pin is a recovery check, which passes no clear arc, and must stay
-# timed, so no exception may end at one.
+# Every exception runs through a clear pin and then through a flop's
+# output, which only a path through the clear arc does. A path that ends at
+# a clear pin is a recovery check and stays timed.
+set arc_outputs  [all_registers -output_pins]
 set macro_inputs [get_pins {*/A_MEN */A_WEN */A_REN */A_ADDR[*] */A_DIN[*] */A_BM[*]
                             */A_BIST_MEN */A_BIST_WEN */A_BIST_REN */A_BIST_ADDR[*] */A_BIST_DIN[*]}]
-set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] \
-                      -filter "lib_pin_name == GATE"]
-set data_endpoints [concat [all_registers -data_pins] $macro_inputs $gate_enables [all_outputs]]
 
 if {$::mode ne "shift"} {
     # The chip reset clears every register of both domains, and the sck
@@ -34,20 +32,20 @@ if {$::mode ne "shift"} {
     # taken only by registers that are held in reset, and the status
     # outputs are levels that the board reads at rest.
     set_false_path -setup -from [get_cells -hierarchical *u_sync_reset.data_out*] -through $clear_pins \
-        -to $data_endpoints
+        -through $arc_outputs
 
     # The output registers' clear follows one edge later, when out_valid
     # is already low from an edge
     set_false_path -setup -from [get_cells -hierarchical *u_sync_reset.settled*] -through $clear_pins \
-        -to $data_endpoints
+        -through $arc_outputs
 
     # access_allow and bist_allow hold every macro's enables and the output
     # registers' loads from the edge that starts the chip reset, and
     # access_allow from the edge that starts the datapath reset. The
     # clears then ripple to the other macro inputs, the read registers'
     # issue flags and the output registers unread. reset_ctrl asserts it.
-    set_false_path -setup -through $clear_pins -to $macro_inputs
-    set_false_path -setup -through $clear_pins -to [get_pins -hierarchical {*read_issued*/D *u_out_stream.out_valid*/D *u_out_stream.out_data*/D}]
+    set_false_path -setup -through $clear_pins -through $arc_outputs -to $macro_inputs
+    set_false_path -setup -through $clear_pins -through $arc_outputs -to [get_pins -hierarchical {*read_issued*/D *u_out_stream.out_valid*/D *u_out_stream.out_data*/D}]
 
     # While dp_reset_active is high, regs answers with every counter, busy
     # flag and histogram count as the reset leaves it, which it does not
@@ -59,25 +57,25 @@ if {$::mode ne "shift"} {
     # rst_n may change only while spi_cs_n is high, when spi_sck stands
     # still, so no edge takes what it clears in the sck domain. spi_sync
     # asserts it. Its one pclk path is the synchronizer's first stage.
-    set_false_path -setup -from [get_ports rst_n] -through $clear_pins -to $data_endpoints
+    set_false_path -setup -from [get_ports rst_n] -through $clear_pins -through $arc_outputs
 
     # spi_sck rises only while spi_cs_n is low, so the master never samples
     # spi_miso once spi_cs_n has cleared it. spi_sync asserts it.
-    set_false_path -setup -from [get_ports spi_cs_n] -through $clear_pins -to [get_ports spi_miso]
+    set_false_path -setup -from [get_ports spi_cs_n] -through $clear_pins -through $arc_outputs -to [get_ports spi_miso]
 
     # scan_en is held low in these modes, so no flop takes its scan data
     # input, which the chains join across the clock domains. The scan
     # flops come in at the floorplan, so the synthesized netlist has none.
     set scan_inputs [get_pins -quiet -hierarchical */SCD]
     if {[llength $scan_inputs] > 0} {
-        set_false_path -setup -through $clear_pins -to $scan_inputs
+        set_false_path -setup -through $clear_pins -through $arc_outputs -to $scan_inputs
     }
 }
 
 if {$::mode eq "flow"} {
     # test_mode is static, and the resets that it selects are timed
     # through their clear arcs in shift mode
-    set_false_path -setup -from [get_ports test_mode] -through $clear_pins -to $data_endpoints
+    set_false_path -setup -from [get_ports test_mode] -through $clear_pins -through $arc_outputs
 
     # The scan outputs reach the bus in test mode only, where no datapath
     # reset runs
@@ -174,12 +172,12 @@ if {$::mode ne "shift"} {
         error "reset_arcs.tcl: only [llength $held_registers] registers on the datapath reset"
     }
     set_false_path -setup -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \
-        -through $clear_pins \
-        -to [get_pins -of_objects $held_registers -filter "direction == input && lib_pin_name != RESET_B && lib_pin_name != CLK"]
+        -through $clear_pins -through $arc_outputs \
+        -to [get_pins -of_objects $held_registers -filter "direction == input"]
     set held_gates [clock_gates_of_held $held_registers]
     if {[llength $held_gates] > 0} {
         set_false_path -setup -from [get_cells {u_core.u_reset_ctrl.dp_reset_active$_DFF_PN0_}] \
-            -through $clear_pins \
+            -through $clear_pins -through $arc_outputs \
             -to [get_pins -of_objects $held_gates -filter "lib_pin_name == GATE"]
     }
     puts "reset_arcs.tcl: [llength $held_registers] registers and [llength $held_gates] clock gates held by the datapath reset"
