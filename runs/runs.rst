@@ -59,6 +59,7 @@ are listed in section 2.
    36   e25ed89  stage timing    func    n/a        -2.848    -86.1     n/a       n/a    n/a    n/a         6
    37   d839506  sign-off        all     32,004     +0.141    0.00      +0.062    0      0      659,560     8, 10, 12
    38   0bfa0dc  route           flow    n/a        +0.001    0.00      -0.429    0      0      n/a         4
+   39   4010a3b  sign-off        all     32,244     -4.468    n/a       +0.060    0      0      664,348     8, 10, 12
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -100,7 +101,10 @@ release 1.1, one ``make signoff`` at the release bars from a fresh clone of
 commit d839506, and its figures are sign-off's, with the cell count and
 area as sign-off counts them. Run 38 built the reset crossings' mend to the
 route stage on 4 threads, and its figures are the route stage's own after
-its repair, in the flow's mode with global-route parasitics.
+its repair, in the flow's mode with global-route parasitics. Run 39 is one
+``make signoff`` from a fresh clone of commit 4010a3b, the layout of the
+reset crossings' mend, and its figures are sign-off's, whose worst setup
+slack is a recovery check that the run failed.
 
 2. Records
 ==========
@@ -133,3 +137,4 @@ The records below give cause, fix and the figures before and after.
 * Runs 33 to 36: spare cells, the wire model and the trial of release 1.1.
 * Run 37: release run of release 1.1 from a fresh clone.
 * Run 38: reset crossings at the memories and the SPI hand-over.
+* Run 39: layout of the reset crossings' mend from a fresh clone.
