@@ -313,8 +313,10 @@ each in the same form as section 1.
        macro pins unread. A reset given while ``pclk`` is stopped is held
        and taken at the next edge (specification, section 7).
      - ``tests/reset_macro`` (random reset points under full load and with
-       a calibration write pending, macro pins and memory contents), the
-       reset path check, the layout run of the change
+       a calibration write pending, macro pins and memory contents, on the
+       RTL and on run 39's final netlist), ``tests/reset_formal``, the reset
+       path check (run 39). Run 39 failed three sign-off checks, so the
+       mend is not yet signed off (README, section 7).
    * - R2
      - ``spi_cs_n`` rising 0 ns to 2 ns after the last ``spi_sck`` edge of
        a write. It cleared the shifter's counter, command, address and data
@@ -327,5 +329,5 @@ each in the same form as section 1.
        flop that ``spi_cs_n`` clears. The hold of the path through
        ``bit_seen``'s clear arc is timed by the reset path check and
        repaired by the flow, whose stages time the clear arcs.
-     - the reset path check, the bench's ``spi`` and ``resets`` runs, the
-       layout run of the change
+     - the reset path check (run 39, hold through ``bit_seen`` +0.410 ns
+       at the fast corner), the bench's ``spi`` and ``resets`` runs

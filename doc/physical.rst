@@ -489,8 +489,9 @@ clear arcs are those of ``reset_arcs.tcl``.
      - ``flow``
      - ``scan_en`` changes only with the 40 ns shift clock.
      - Repair mode only. Shift mode times these paths at 40 ns.
-   * - False setup path from the chip reset's ``data_out`` through the
-       clear arcs
+   * - False setup path from the chip reset's ``data_out``, and from
+       ``settled``, which clears the output registers an edge later, through
+       the clear arcs
      - ``func``, ``mbist``, ``flow``
      - The chip reset clears every register of both domains, so what its
        clears change is taken only by registers held in reset. The status

@@ -857,6 +857,8 @@ but shift, where the chains run from ``rst_n`` at 40 ns.
    ==================================  ==========================================================
    from the chip reset's ``data_out``  every register they reach is held in reset, and the
                                        status outputs are levels read at rest
+   from ``settled``, the output        ``out_valid`` is already low from an edge
+   registers' clear
    to the macro inputs, the read       ``access_allow`` and ``bist_allow`` hold the enables low
    issue flags and the output
    registers
