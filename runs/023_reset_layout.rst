@@ -144,7 +144,8 @@ does, so the recovery checks stay timed in every stage. On run 38's tree
 database the flow's own timing then showed the chained tree's recovery miss
 at -4.97 ns, which it had hidden. The bench, the reset assertion test, the
 proofs, the four-state check, the clock stop test and ``make check_sdc``
-pass at commit 0e6a240.
+pass at commit 0e6a240. ``make ci``, through ``.ci/run`` with HOME unset,
+passed on a fresh clone of commit be8bb72 in 10 minutes.
 
 4. Not checked
 ==============
