@@ -751,6 +751,19 @@ again. While the extracted skew is over 0.45 ns (SKEW_GOAL), a second
 round trims the legs at either end of the spread. The stage fails if
 routing leaves a violation or an antenna net.
 
+The leaf clusters of section 6.2 are sized on an estimate of their wire,
+which the router can exceed where it detours. In run 39 one leaf net of
+bank 5's queue beside the macro's pin corner was routed with about 2.4
+times the estimated wire, and its three flops saw 184 ps of clock slew at
+the typical corner. The skew stage therefore also reads the slew at every
+flop clock pin on the first extraction. A gate copy or tap that drives a
+pin over 0.225 ns (SKEW_LEAF_SLEW), which is about 140 ps at the typical
+corner, is split in the first round. A second copy of its cell shares its
+inputs, takes the half of its sinks farther from it, stands at their
+centre and is routed with the round's other changes. On run 39's routed
+database the stage split that one leaf, and the highest flop clock slew
+then read 0.199 ns at the slow corner, with 0.056 ns at the split flop.
+
 6.8 Results
 -----------
 

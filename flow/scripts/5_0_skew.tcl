@@ -337,6 +337,111 @@ proc measure {regions} {
     }
 }
 
+# ----------------------------------------------------------------------
+# Leaf loads
+# ----------------------------------------------------------------------
+
+# The tree stage sizes each leaf cluster on an estimate of its wire. In
+# run 39 the router took one leaf net of bank 5's queue round a crowded
+# patch beside the macro's pin corner, with 2.4 times the estimated wire,
+# and its flops saw 184 ps of clock slew at the typical corner. A leaf
+# whose flop clock pins read more than 0.225 ns here, about 140 ps at the
+# typical corner, is split in the first round: a copy of its gate or tap
+# takes one half of its sinks and is placed at their centre.
+set leaf_slew_limit [env_or SKEW_LEAF_SLEW 0.225]
+
+proc leaf_output {inst} {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        return [$inst findITerm GCLK]
+    }
+    return [$inst findITerm X]
+}
+
+# Leaf gates and taps that drive a flop clock pin over the limit
+proc overloaded_leaves {} {
+    set leaves {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $::leaf_slew_limit} {
+            continue
+        }
+        set driver [clock_driver [sta::sta_to_db_pin $pin]]
+        if {$driver eq "NULL" || $driver in $leaves} {
+            continue
+        }
+        set name [$driver getName]
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" || [string match clock_tap_* $name]} {
+            lappend leaves $driver
+        } else {
+            puts "leaf load: [get_full_name $pin] at [format %.3f $slew] ns is driven by $name, which is no leaf"
+        }
+    }
+    return $leaves
+}
+
+# Halves a leaf's sinks across the longer side of their box. The copy
+# takes the half farther from the driver.
+proc split_leaf {driver} {
+    set block  [ord::get_db_block]
+    set net    [[leaf_output $driver] getNet]
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [list {*}[pin_point $iterm] $iterm]
+        }
+    }
+    if {[llength $points] < 2} {
+        puts "leaf load: [$driver getName] drives one sink and is not split"
+        return NULL
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half   [expr {[llength $sorted] / 2}]
+    set first  [lrange $sorted 0 $half-1]
+    set second [lrange $sorted $half end]
+
+    lassign [pin_point [leaf_output $driver]] x0 y0
+    set near_first 0
+    foreach point $first {
+        set near_first [expr {$near_first + abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}]
+    }
+    set near_second 0
+    foreach point $second {
+        set near_second [expr {$near_second + abs([lindex $point 0] - $x0) + abs([lindex $point 1] - $y0)}]
+    }
+    set moved $second
+    if {$near_first / double([llength $first]) > $near_second / double([llength $second])} {
+        set moved $first
+    }
+
+    set name "[$driver getName]_split"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+    }
+    set copy_net [odb::dbNet_create $block ${name}_clock]
+    $copy_net setSigType CLOCK
+    [leaf_output $copy] connect $copy_net
+    set x 0
+    set y 0
+    foreach point $moved {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "leaf load: $name takes [llength $moved] of [llength $points] sinks from [$driver getName]"
+    return $copy
+}
+
 set groups [region_sinks]
 set spans  [dict create]
 measure [dict keys $groups]
@@ -382,7 +487,11 @@ set report_rows {}
 lappend report_rows [format "%-12s %s" before [span_line $work_dir/before_regions.txt]]
 set spans_line [span_line $work_dir/before_regions.txt]
 
-for {set round [env_or SKEW_FIRST_ROUND 1]} {$round <= $max_rounds} {incr round} {
+set first_round [env_or SKEW_FIRST_ROUND 1]
+set leaves      [overloaded_leaves]
+puts "leaf load: [llength $leaves] leaves over [format %.3f $leaf_slew_limit] ns"
+
+for {set round $first_round} {$round <= $max_rounds} {incr round} {
     if {$round > 1 && [lindex $spans_line end] <= $skew_goal} {
         break
     }
@@ -531,7 +640,10 @@ for {set round [env_or SKEW_FIRST_ROUND 1]} {$round <= $max_rounds} {incr round}
         dict set slot_masters $region [[[$block findInst clock_region_${region}_0] getMaster] getName]
         remove_slot $region
     }
-    if {[dict size $chosen] == 0 && [dict size $slot_masters] == 0} {
+    if {$round != $first_round} {
+        set leaves {}
+    }
+    if {[dict size $chosen] == 0 && [dict size $slot_masters] == 0 && [llength $leaves] == 0} {
         puts "skew round $round: no step taken"
         break
     }
@@ -551,7 +663,15 @@ for {set round [env_or SKEW_FIRST_ROUND 1]} {$round <= $max_rounds} {incr round}
         $slot swapMaster [[ord::get_db] findMaster $master]
         lappend movable $slot
     }
-    puts "skew round $round: [dict size $chosen] stages resized, [dict size $slot_masters] delay slots added"
+    set split_nets {}
+    foreach leaf $leaves {
+        set copy [split_leaf $leaf]
+        if {$copy ne "NULL"} {
+            lappend movable $copy
+            lappend split_nets [[leaf_output $leaf] getNet]
+        }
+    }
+    puts "skew round $round: [dict size $chosen] stages resized, [dict size $slot_masters] delay slots added, [llength $split_nets] leaves split"
 
     # Only the resized and new cells may move
     set held {}
@@ -570,8 +690,14 @@ for {set round [env_or SKEW_FIRST_ROUND 1]} {$round <= $max_rounds} {incr round}
     }
     check_placement
 
-    # Nets at a moved or resized cell lose their wires
-    set touched {}
+    # Nets at a moved or resized cell lose their wires, and so do the
+    # split leaves, whose old wires still reach the moved sinks
+    set touched $split_nets
+    foreach net $split_nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
     foreach inst $movable {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -632,8 +758,8 @@ for {set round [env_or SKEW_FIRST_ROUND 1]} {$round <= $max_rounds} {incr round}
     lappend report_rows [format "%-12s %s" "predicted $round" \
                              [format "all %.3f %.3f skew %.3f" {*}$predicted [expr {[lindex $predicted 1] - [lindex $predicted 0]}]]]
     lappend report_rows [format "%-12s %s" "after $round" $spans_line]
-    lappend report_rows [format "%-12s %d up, %d down, %d slots, %d nets rerouted, %d route violations" \
-                             "moves $round" $moves_late $moves_early [llength $slots_added] [llength $touched] $violations]
+    lappend report_rows [format "%-12s %d up, %d down, %d slots, %d leaves split, %d nets rerouted, %d route violations" \
+                             "moves $round" $moves_late $moves_early [llength $slots_added] [llength $split_nets] [llength $touched] $violations]
     puts "skew round $round: $spans_line"
 
     read_spef $round_spef
