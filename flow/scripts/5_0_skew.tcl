@@ -341,12 +341,10 @@ proc measure {regions} {
 # Leaf loads
 # ----------------------------------------------------------------------
 
-# The tree stage sizes each leaf cluster on an estimate of its wire. In
-# run 39 the router took one leaf net of bank 5's queue round a crowded
-# patch beside the macro's pin corner, with 2.4 times the estimated wire,
-# and its flops saw 184 ps of clock slew at the typical corner. A leaf
+# The tree stage sizes each leaf cluster on an estimate of its wire,
+# which the router exceeds where it detours round a crowded patch. A leaf
 # whose flop clock pins read more than 0.225 ns here, about 140 ps at the
-# typical corner, is split in the first round: a copy of its gate or tap
+# typical corner, is split in the first round. A copy of its gate or tap
 # takes one half of its sinks and is placed at their centre.
 set leaf_slew_limit [env_or SKEW_LEAF_SLEW 0.225]
 
