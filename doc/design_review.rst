@@ -314,9 +314,8 @@ each in the same form as section 1.
        and taken at the next edge (specification, section 7).
      - ``tests/reset_macro`` (random reset points under full load and with
        a calibration write pending, macro pins and memory contents, on the
-       RTL and on run 39's final netlist), ``tests/reset_formal``, the reset
-       path check (run 39). Run 39 failed three sign-off checks, so the
-       mend is not yet signed off (README, section 7).
+       RTL and on run 41's final netlist), ``tests/reset_formal``, the reset
+       path check and sign-off's recovery checks (run 41, SIGNOFF PASS)
    * - R2
      - ``spi_cs_n`` rising 0 ns to 2 ns after the last ``spi_sck`` edge of
        a write. It cleared the shifter's counter, command, address and data
@@ -329,5 +328,5 @@ each in the same form as section 1.
        flop that ``spi_cs_n`` clears. The hold of the path through
        ``bit_seen``'s clear arc is timed by the reset path check and
        repaired by the flow, whose stages time the clear arcs.
-     - the reset path check (run 39, hold through ``bit_seen`` +0.410 ns
+     - the reset path check (run 41, hold through ``bit_seen`` +0.255 ns
        at the fast corner), the bench's ``spi`` and ``resets`` runs

@@ -752,17 +752,16 @@ round trims the legs at either end of the spread. The stage fails if
 routing leaves a violation or an antenna net.
 
 The leaf clusters of section 6.2 are sized on an estimate of their wire,
-which the router can exceed where it detours. In run 39 one leaf net of
-bank 5's queue beside the macro's pin corner was routed with about 2.4
-times the estimated wire, and its three flops saw 184 ps of clock slew at
-the typical corner. The skew stage therefore also reads the slew at every
-flop clock pin on the first extraction. A gate copy or tap that drives a
-pin over 0.225 ns (SKEW_LEAF_SLEW), which is about 140 ps at the typical
-corner, is split in the first round. A second copy of its cell shares its
-inputs, takes the half of its sinks farther from it, stands at their
-centre and is routed with the round's other changes. On run 39's routed
-database the stage split that one leaf, and the highest flop clock slew
-then read 0.199 ns at the slow corner, with 0.056 ns at the split flop.
+which the router exceeds where it detours round a crowded patch. The skew
+stage therefore also reads the slew at every flop clock pin on its first
+extraction. A gate copy or tap that drives a pin over 0.225 ns
+(SKEW_LEAF_SLEW), about 140 ps at the typical corner, is split in the
+first round. A second copy of its cell shares its inputs, takes the half
+of its sinks farther from it, stands at their centre and is routed with
+the round's other changes. Run 41's routed layout had no leaf over the
+limit, and sign-off read at most 124.8 ps of clock pin slew at the typical
+corner. The record of runs 40 and 41 gives the trial in which a split
+took place.
 
 6.8 Results
 -----------
@@ -786,6 +785,8 @@ are listed below.
    23               load-limited balance, on run 21's placement       extracted (sign-off)        3.376 ns   0.645 ns
    24               run 23 after the skew stage's two rounds          extracted (skew stage)      3.309 ns   0.431 ns
    25               closing pass, final layout                        extracted (sign-off)        3.318 ns   0.452 ns
+   39               reset crossings' mend, final layout               extracted (sign-off)        3.312 ns   0.590 ns
+   41               the same with the leaf split, final layout        extracted (sign-off)        3.217 ns   0.438 ns
    Limit                                                                                          3.5 ns     0.6 ns
    ===============  ================================================  ==========================  =========  ========
 
