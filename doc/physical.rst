@@ -760,7 +760,7 @@ first round. A second copy of its cell shares its inputs, takes the half
 of its sinks farther from it, stands at their centre and is routed with
 the round's other changes. Run 41's routed layout had no leaf over the
 limit, and sign-off read at most 124.8 ps of clock pin slew at the typical
-corner. The record of runs 40 and 41 gives the trial in which a split
+corner. The record of runs 40 to 42 gives the trial in which a split
 took place.
 
 6.8 Results

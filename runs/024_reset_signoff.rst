@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------
 
 ======================================================================
-Runs 40 and 41: sign-off of the reset crossings' mend
+Runs 40 to 42: sign-off of the reset crossings' mend
 ======================================================================
 
 1. Cause
@@ -163,9 +163,22 @@ Sign-off                            SIGNOFF PASS, 30        SIGNOFF FAIL, 26 of 
 Run 37 ran at the release bars, where the record check also runs, so it
 counts 30 checks. Runs 39 and 41 ran with ``--record``.
 
+3.4 Run 42
+----------
+
+Commit f560ee9 restates the comment on the leaf split in the skew stage's
+script and changes no command. The changed script changes the skew stage's
+content stamp, so run 42 pulled the commit into run 41's clone and ran
+``make signoff SIGNOFF_FLAGS=--record`` again, which rebuilt the skew
+stage, the ECO, finishing and sign-off. Its skew stage, ECO and final
+databases equal run 40's byte for byte. Sign-off ended in SIGNOFF PASS with
+29 checks, the same check lines as run 41 apart from their times, and the
+same figures in ``runs/signoff.csv``. Every project check passed beside it,
+and the clock tree and reset path checks read the same figures as in run
+41.
+
 4. Findings
 ===========
-
 Sign-off's mutant check lists mutant 92, ``data_out`` stuck at 1 in
 ``access_out``, as proved equivalent. It is equivalent only while ``rst_n``
 stays high. With it, ``access_out`` falls one edge after the domain reset,
@@ -182,5 +195,7 @@ same five as before, now numbered 4, 19, 91, 97 and 111.
   that trial did not go on to the ECO, finishing or sign-off.
 * Run 41 reused run 40's stages up to the route stage rather than building
   them in its own clone. Their inputs are equal at both commits.
+* Run 42 ran in run 41's clone, so it also rests on run 40's stages up to
+  the route stage.
 * The kit's extra DRC rule sets stay left out, as in every run since
   commit 05a558d.

@@ -62,6 +62,7 @@ are listed in section 2.
    39   4010a3b  sign-off        all     32,244     -4.468    n/a       +0.060    0      0      664,348     8, 10, 12
    40   90af2c7  finishing       all     n/a        +0.349    0.00      +0.069    0      n/a    n/a         8, 10
    41   29f728b  sign-off        all     32,200     +0.349    0.00      +0.069    0      0      663,784     8, 10, 12
+   42   f560ee9  sign-off        all     32,200     +0.349    0.00      +0.069    0      0      663,784     10, 12
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -111,7 +112,9 @@ signoff`` from a fresh clone of commit 90af2c7, stopped in finishing, and
 its figures are the ECO's own. Run 41 took run 40's databases up to the
 route stage, whose inputs are equal at commit 29f728b, and ran the skew
 stage, the ECO, finishing and sign-off of that commit. Its ECO database
-equals run 40's, and its figures are sign-off's.
+equals run 40's, and its figures are sign-off's. Run 42 rebuilt the skew
+stage and all after it in run 41's clone at commit f560ee9, which changes a
+comment only, and its figures are sign-off's.
 
 2. Records
 ==========
@@ -145,4 +148,4 @@ The records below give cause, fix and the figures before and after.
 * Run 37: release run of release 1.1 from a fresh clone.
 * Run 38: reset crossings at the memories and the SPI hand-over.
 * Run 39: layout of the reset crossings' mend from a fresh clone.
-* Runs 40 and 41: sign-off of the reset crossings' mend.
+* Runs 40 to 42: sign-off of the reset crossings' mend.
