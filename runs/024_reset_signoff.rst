@@ -55,10 +55,10 @@ thread counts and 12 cores for sign-off::
    make signoff SIGNOFF_FLAGS=--record
 
 Run 40's routed layout had no leaf over the limit (0.205 ns at the slow
-corner), so run 41's skew stage split nothing. The two runs' ECO databases,
-final databases and final netlists were equal byte for byte. Run 40 was
-stopped in its finishing stage, since its sign-off would have repeated
-run 41's.
+corner), so run 41's skew stage split nothing. The two runs' skew stage
+and ECO databases and their final netlists were equal byte for
+byte. Run 40 was stopped in its finishing stage, since its sign-off would
+have repeated run 41's.
 
 3. Results
 ==========
@@ -170,8 +170,8 @@ Commit f560ee9 restates the comment on the leaf split in the skew stage's
 script and changes no command. The changed script changes the skew stage's
 content stamp, so run 42 pulled the commit into run 41's clone and ran
 ``make signoff SIGNOFF_FLAGS=--record`` again, which rebuilt the skew
-stage, the ECO, finishing and sign-off. Its skew stage, ECO and final
-databases equal run 40's byte for byte. Sign-off ended in SIGNOFF PASS with
+stage, the ECO, finishing and sign-off. Its skew stage and ECO databases
+equal run 40's byte for byte. Sign-off ended in SIGNOFF PASS with
 29 checks, the same check lines as run 41 apart from their times, and the
 same figures in ``runs/signoff.csv``. Every project check passed beside it,
 and the clock tree and reset path checks read the same figures as in run
