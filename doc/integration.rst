@@ -100,13 +100,14 @@ FPGA does for each and how long it must last.
 
 .. table:: Resets
 
-   ==================  ===============================  ======================  ==============================================
-   Reset               Asserted by                      Minimum length          Clears
-   ==================  ===============================  ======================  ==============================================
-   Chip reset          ``rst_n`` low                    100 ns                  every register of both clock domains
-   SPI shifter reset   ``spi_cs_n`` high                100 ns                  the SPI shifter, restarted at the next transaction
-   Datapath reset      writing 1 to CONTROL.SOFT_RESET  16 ``pclk`` cycles      the pixel path, queues, list FIFO and counters
-   ==================  ===============================  ======================  ==============================================
+   ==================  ===============================  ==============================================  ==================================================
+   Reset               Asserted by                      Minimum length                                  Clears
+   ==================  ===============================  ==============================================  ==================================================
+   Chip reset          ``rst_n`` low                    100 ns, and two ``pclk`` cycles while ``pclk``  every register of both clock domains
+                                                        runs
+   SPI shifter reset   ``spi_cs_n`` high                100 ns                                          the SPI shifter, restarted at the next transaction
+   Datapath reset      writing 1 to CONTROL.SOFT_RESET  16 ``pclk`` cycles                              the pixel path, queues, list FIFO and counters
+   ==================  ===============================  ==============================================  ==================================================
 
 ``rst_n`` is asynchronous and may change only while ``spi_cs_n`` is high. The
 ``pclk`` domain's reset ends with the second rising edge of ``pclk`` after
@@ -202,8 +203,7 @@ command with a reserved bit set are ignored and set ERRORS.BAD_COMMAND
 
 Every transaction shifts out a status nibble at its start. A transaction that
 returns BUSY had its request ignored and must be repeated. NOT_READY means
-that the ``pclk`` domain is still in reset, which also shows a stopped
-``pclk``. The status bits are given in section 5.3 of the interface datasheet.
+that the ``pclk`` domain is still in reset. The status bits are given in section 5.3 of the interface datasheet.
 
 5.2 Timing at the pins
 ----------------------

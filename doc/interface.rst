@@ -81,13 +81,14 @@ length and what it clears.
 
 .. table:: Resets
 
-   ===================  =========================  ==============  ===========================================================
-   Reset                Asserted by                Minimum length  Clears
-   ===================  =========================  ==============  ===========================================================
-   Chip reset           ``rst_n`` low              100 ns          every register of both clock domains (not the memories)
-   SPI shifter reset    ``spi_cs_n`` high          100 ns          the SPI shifter, which restarts at the next transaction
-   Datapath reset       CONTROL.SOFT_RESET = 1     16 pclk cycles  the pclk datapath (section 3.3)
-   ===================  =========================  ==============  ===========================================================
+   ===================  =========================  ==============================================  ===========================================================
+   Reset                Asserted by                Minimum length                                  Clears
+   ===================  =========================  ==============================================  ===========================================================
+   Chip reset           ``rst_n`` low              100 ns, and two ``pclk`` cycles while ``pclk``  every register of both clock domains (not the memories)
+                                                   runs
+   SPI shifter reset    ``spi_cs_n`` high          100 ns                                          the SPI shifter, which restarts at the next transaction
+   Datapath reset       CONTROL.SOFT_RESET = 1     16 pclk cycles                                  the pclk datapath (section 3.3)
+   ===================  =========================  ==============================================  ===========================================================
 
 ``rst_n`` is asynchronous and clears the ``spi_sck`` domain at once. The
 ``pclk`` domain takes the chip reset at a rising edge of ``pclk``, the first or
@@ -126,8 +127,9 @@ No port accepts a transfer while the logic behind it is in reset.
 * A histogram read, a dump or a clear that arrives during a datapath reset is
   refused. It sets ERRORS.REFUSED, and a histogram read returns 0.
 * ``out_valid`` is low from the first rising edge of ``pclk`` after either
-  reset is taken until the reset ends, and ``out_data`` holds its last word. A dump or clear that is running when a datapath
-  reset starts is stopped.
+  reset is taken until the reset ends. ``out_data`` holds its last word
+  through a datapath reset, and a chip reset clears it. A dump or clear that
+  is running when a datapath reset starts is stopped.
 
 The datapath reset clears the pixel receiver, the correction lanes, the
 neighbourhood window, the event former, the bank queues and bank pipelines

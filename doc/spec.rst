@@ -382,14 +382,15 @@ minimum length and what it clears. Their behaviour at the ports is in section
 
 .. table:: Resets
 
-   =================  ======================  ==============  ====================================================
-   Reset              Source                  Minimum length  Clears
-   =================  ======================  ==============  ====================================================
-   Chip reset         ``rst_n`` low           100 ns          every register of both domains, not the memories
-   SPI shifter reset  ``spi_cs_n`` high       100 ns          the transaction start flag and ``spi_miso``
-   Datapath reset     CONTROL.SOFT_RESET      16 pclk cycles  pclk datapath, queues, list FIFO, dump, clear sweep
-                                                              and the event and frame counters
-   =================  ======================  ==============  ====================================================
+   =================  ======================  ==============================================  ====================================================
+   Reset              Source                  Minimum length                                  Clears
+   =================  ======================  ==============================================  ====================================================
+   Chip reset         ``rst_n`` low           100 ns, and two ``pclk`` cycles while ``pclk``  every register of both domains, not the memories
+                                              runs
+   SPI shifter reset  ``spi_cs_n`` high       100 ns                                          the transaction start flag and ``spi_miso``
+   Datapath reset     CONTROL.SOFT_RESET      16 pclk cycles                                  pclk datapath, queues, list FIFO, dump, clear sweep
+                                                                                              and the event and frame counters
+   =================  ======================  ==============================================  ====================================================
 
 In the ``spi_sck`` domain the chip reset clears the registers as soon as
 ``rst_n`` falls. Its release there needs no synchronizer, because the clock
