@@ -247,6 +247,54 @@ add_pdn_connect -grid pad_links -layers {TopMetal1 TopMetal2}
 pdngen
 
 # ----------------------------------------------------------------------
+# Vias over the pad ring
+# ----------------------------------------------------------------------
+
+# The supply pads and bond pads carry their own TopVia2 arrays. pdngen
+# takes their pins into the existing grid and lays a second array over
+# those cuts (TV2.a, TV2.b), so every supply via over a pad-ring cell is
+# removed. The links reach the pads through their pin metal alone.
+set pad_ring_boxes {}
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {[string match PAD* $type] || $type eq "COVER"} {
+        set box [$inst getBBox]
+        lappend pad_ring_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc pad_ring_vias {block boxes} {
+    set found {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} {
+                    continue
+                }
+                set rect [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                foreach box $boxes {
+                    if {[overlaps $rect $box 0]} {
+                        lappend found $sbox
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set removed 0
+foreach sbox [pad_ring_vias $block $pad_ring_boxes] {
+    odb::dbSBox_destroy $sbox
+    incr removed
+}
+puts "supply vias removed over the pad ring: $removed"
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -288,6 +336,13 @@ for {set i 0} {$i < $count} {incr i} {
 puts "TopMetal2 lines checked: $count, closer than 5 um beside a wide line: $tm2_close"
 if {$tm2_close > 0} {
     error "the grid breaks TM2.bR in $tm2_close places"
+}
+
+# No supply via over a pad or bond pad
+set left [llength [pad_ring_vias $block $pad_ring_boxes]]
+puts "supply vias over pad-ring cells: $left"
+if {$left > 0} {
+    error "$left supply vias lie over pad-ring cells"
 }
 
 # The supply ports sit on the bond pads and reach the grid only through
