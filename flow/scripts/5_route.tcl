@@ -279,6 +279,95 @@ macro_slew_report $macro_slew_share
 utl::teeFileEnd
 
 # ----------------------------------------------------------------------
+# Diodes at macro and pad pins
+# ----------------------------------------------------------------------
+
+# check_antennas sees neither the wire inside an SRAM or a pad nor the
+# gates behind its pins, and an SRAM's own wire takes up to 41% of the
+# antenna limit. Each signal input of a macro or pad therefore gets an
+# sg13g2_antennanp in the nearest free row, and so does each cell input
+# that a macro or pad drives.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_reach  [expr {22 * $dbu}]
+
+proc add_diode {net x y} {
+    set inst [odb::dbInst_create $::block $::diode_master pin_diode_$::diode_count]
+    [$inst findITerm A] connect $net
+    set x [expr {max([$::core xMin], min([$::core xMax] - 2 * $::dbu, $x))}]
+    set y [expr {max([$::core yMin], min([$::core yMax] - 4 * $::dbu, $y))}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr ::diode_count
+}
+
+set step_start [clock seconds]
+global_route -start_incremental
+set diode_count 0
+set macro_inputs 0
+set driven_inputs 0
+foreach inst [$block getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type ne "BLOCK" && ![string match PAD* $type]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set direction [$iterm getIoType]
+        if {$direction ni {INPUT OUTPUT}} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "no pin shape for [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+
+        # A macro pin's diode sits just outside the halo on the pin's edge
+        if {$direction eq "INPUT"} {
+            if {$type eq "BLOCK"} {
+                if {$y < ([$box yMin] + [$box yMax]) / 2} {
+                    set y [expr {[$box yMin] - $diode_reach}]
+                } else {
+                    set y [expr {[$box yMax] + $diode_reach}]
+                }
+            }
+            add_diode $net $x $y
+            incr macro_inputs
+            continue
+        }
+
+        # Each cell input on a net that the macro or pad drives
+        foreach sink [$net getITerms] {
+            set sink_inst [$sink getInst]
+            if {[$sink getIoType] ne "INPUT" || [[$sink_inst getMaster] getType] ne "CORE"} {
+                continue
+            }
+            if {[[$sink_inst getMaster] getName] eq "sg13g2_antennanp"} {
+                continue
+            }
+            lassign [$sink_inst getLocation] sink_x sink_y
+            add_diode $net $sink_x $sink_y
+            incr driven_inputs
+        }
+    }
+}
+global_connect
+detailed_placement
+check_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+utl::teeFileAppendBegin $report_file
+puts "pin diodes $diode_count: macro and pad inputs $macro_inputs, inputs that macros and pads drive $driven_inputs"
+utl::teeFileEnd
+report_usage "pin diodes" $step_start
+
+# ----------------------------------------------------------------------
 # Antenna repair at global route
 # ----------------------------------------------------------------------
 
