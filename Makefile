@@ -234,7 +234,7 @@ POWER_CORES   ?= 3
 SIGNOFF_FLAGS ?=
 FINAL         = $(BUILD_DIR)/6_final
 
-.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks reset_paths ir_access ir_map stage_timing
+.PHONY: signoff signoff_run power_runs checks signoff_checks layout_checks reset_paths drc_windows antenna_strict ir_access ir_map stage_timing
 
 # The power runs take about 25 minutes each, so they run beside the full
 # sign-off run, whose own power check serves as the full-load figure. The
@@ -243,6 +243,7 @@ signoff: finish
 	status=0; \
 	$(MAKE) --no-print-directory -j 3 signoff_run power_runs layout_checks || status=1; \
 	$(MAKE) --no-print-directory signoff_checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 drc_windows antenna_strict || status=1; \
 	exit $$status
 
 signoff_run:
@@ -258,7 +259,7 @@ power_runs:
 	done; \
 	exit $$status
 
-checks: layout_checks signoff_checks
+checks: layout_checks signoff_checks drc_windows antenna_strict
 
 # Paths through the flops' asynchronous clear and preset arcs, which the
 # timer leaves out by default, in every mode and corner on sign-off's
@@ -280,6 +281,24 @@ signoff_checks:
 
 reset_paths:
 	$(RESET_PATHS)
+
+# The kit's main rules and extra rule sets on windows cut from the GDS,
+# which reach the cuts inside the pads and the rule sets that sign-off
+# leaves out at this size. They run after sign-off, on its cores.
+DRC_JOBS      ?= 11
+ANTENNA_CORES ?= 4
+
+drc_windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(FINAL).gds --top keta_sfp --jobs $(DRC_JOBS) \
+	    $(foreach gds,sg13g2_stdcell.gds $(notdir $(ADDITIONAL_GDS)),--kit-gds $(KIT_DIR)/gds/$(gds)) \
+	    --work $(abspath $(BUILD_DIR)/..)/drc_windows --output $(REPORT_DIR)/drc_windows.txt
+
+# Antenna ratios on the GDS with the metal and gates inside the macros and
+# pads, each diode and driver counted only where a layer at or below the
+# one judged joins it
+antenna_strict:
+	python3 scripts/antenna_strict.py $(FINAL).gds --top keta_sfp --threads $(ANTENNA_CORES) \
+	    --work $(abspath $(BUILD_DIR)/..)/antenna_strict --output $(REPORT_DIR)/antenna_strict.txt
 
 # Checks on the final layout and netlist alone
 layout_checks:
