@@ -272,6 +272,12 @@ other net by 5 um. A second pdngen pass adds the vias where the links meet the
 rings. IOVDD and IOVSS run only in the pad ring, joined by abutment. The
 supply ports stay on the bond pads' TopMetal2.
 
+The supply pads and bond pads hold their own TopVia2 arrays. The second
+pdngen pass takes their supply pins into its grid and would lay a second array
+over those cuts, which breaks TV2.a and TV2.b. The script therefore removes
+every supply via that lies over a pad-ring cell after that pass, and stops if
+one remains. The links join the pads through the pads' pin metal alone.
+
 In run 10, sign-off's grid check passed and its static IR drop at the power of
 the workload window was 0.33% on VDD and 0.36% on VSS, against the
 specification's 1.6% at full-load power. Run 12 showed no TM2.bR violation in
@@ -876,6 +882,17 @@ runs here on the guides.
 7.5 Antennas
 ------------
 
+The flow's antenna check reads the SRAMs and pads from their LEF views. It
+sees neither the wire inside a macro or pad nor the gates that this wire
+reaches, and an SRAM's own wire takes up to 41% of the antenna limit. Before
+antenna repair, the stage therefore places an sg13g2_antennanp beside each
+signal input of every SRAM and pad, and beside each cell input that an SRAM or
+pad drives. An SRAM input's diode is placed 22 um off the pin edge, just
+outside the macro's 20 um halo, and a pad input's diode at the nearest point
+of the core. A detailed placement then legalizes them before the incremental
+global route. Run 44 placed 3,216 such diodes, 2,603 at macro and pad inputs
+and 613 at the inputs that they drive.
+
 The detailed wiring runs longer than the guides, and a ratio margin of 10% at
 global route left 47 nets over the limit after detailed route in run 9.
 Antennas are therefore repaired at global route, where a diode costs no
@@ -953,6 +970,7 @@ The routed results are listed below.
    9    stand-in tree, first routing  0         0                  47 after route, 2 after one round
    10   first tree, routed in 41 min  0         0                  0 after two rounds
    12   balanced tree                 0         0                  0
+   44   diodes at macro and pad pins  0         0                  26 after route, 0 after 2 rounds
    ===  ============================  ========  =================  =================================
 
 Run 10 failed sign-off's electrical check with 223 pins over slew and 259 over
@@ -1403,8 +1421,19 @@ run 28, the release run from a fresh clone of commit e25ed89, with the same
 figures. The points below are open at hand-off.
 
 * Sign-off leaves the kit's extra DRC rule sets out, as it does for a
-  release of over 10,000 cells. On run 25's GDS the first of them had not
-  ended after five hours.
+  release of over 10,000 cells, and reads no cut inside a pad. The
+  project's window check (``scripts/drc_windows.py``) runs the main rules
+  and the extra rule sets on 36 windows of the GDS instead, in under two
+  hours on 11 cores. It leaves density to sign-off, and it lists apart the
+  markers inside the kit's own cells and the bond pad against its I/O cell
+  (Pad.fR, Pad.d1R).
+* The flow's antenna check reads the SRAMs and pads from their LEF views.
+  The project's strict antenna check (``scripts/antenna_strict.py``) runs
+  the kit's antenna rules on the whole GDS, with each diode and driver
+  counted only where a layer at or below the one judged joins it. It lets a
+  ratio of up to 220 stand, since its summed areas run slightly above the
+  technology LEF's model. In run 44 one net, into a buffer at
+  (1201.565, 1853.235) um, stands at 200.02 from Metal3 to TopMetal2.
 * The clock trunk and the branches above the group gates route with the
   default rule. Coupling is 44% to 70% of their capacitance on run 28's
   layout, and sign-off does not time crosstalk (section 6.3).

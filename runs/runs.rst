@@ -63,6 +63,8 @@ are listed in section 2.
    40   90af2c7  finishing       all     n/a        +0.349    0.00      +0.069    0      n/a    n/a         8, 10
    41   29f728b  sign-off        all     32,200     +0.349    0.00      +0.069    0      0      663,784     8, 10, 12
    42   f560ee9  sign-off        all     32,200     +0.349    0.00      +0.069    0      0      663,784     10, 12
+   43   64bf540  GDS             all     n/a        +0.349    0.00      +0.069    0      n/a    n/a         8, 10
+   44   720e613  sign-off        all     35,676     +0.356    0.00      +0.075    0      0      683,807     8, 10, 12
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -114,7 +116,11 @@ route stage, whose inputs are equal at commit 29f728b, and ran the skew
 stage, the ECO, finishing and sign-off of that commit. Its ECO database
 equals run 40's, and its figures are sign-off's. Run 42 rebuilt the skew
 stage and all after it in run 41's clone at commit f560ee9, which changes a
-comment only, and its figures are sign-off's.
+comment only, and its figures are sign-off's. Run 43 is ``make finish``
+of commit 64bf540 from an empty build folder, and its figures are the
+ECO's own. Run 44 ran in a checkout whose files equal commit 720e613 apart
+from documents and records, took run 43's synthesis and built every later
+stage, and its figures are sign-off's.
 
 2. Records
 ==========
@@ -149,3 +155,4 @@ The records below give cause, fix and the figures before and after.
 * Run 38: reset crossings at the memories and the SPI hand-over.
 * Run 39: layout of the reset crossings' mend from a fresh clone.
 * Runs 40 to 42: sign-off of the reset crossings' mend.
+* Runs 43 and 44: vias over the pad ring and antennas at the macro pins.

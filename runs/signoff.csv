@@ -11,17 +11,17 @@ keta_sfp,bench_mbist_start_ns,81603
 keta_sfp,bench_partial_end_ns,406985
 keta_sfp,bench_partial_start_ns,355790
 keta_sfp,bench_updates_per_cycle,0.5
-keta_sfp,cell_area_um2,663784
+keta_sfp,cell_area_um2,683807
 keta_sfp,core_area_um2,5.50639e+06
 keta_sfp,die_area_um2,1.04976e+07
-keta_sfp,excepted_endpoints,12886
+keta_sfp,excepted_endpoints,12892
 keta_sfp,exceptions,17
-keta_sfp,hold_slack_ns,0.069366
+keta_sfp,hold_slack_ns,0.074952
 keta_sfp,max_delays_ns,50
 keta_sfp,multicycles,3
 keta_sfp,period_ns,10
-keta_sfp,power_mw,55.6111
-keta_sfp,setup_slack_ns,0.349486
+keta_sfp,power_mw,55.6672
+keta_sfp,setup_slack_ns,0.355866
 keta_sfp,synth_cells,23950
-keta_sfp,timed_endpoints,71119
-keta_sfp,wire_length_um,3.29976e+06
+keta_sfp,timed_endpoints,71122
+keta_sfp,wire_length_um,3.33666e+06
