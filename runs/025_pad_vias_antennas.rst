@@ -94,6 +94,13 @@ ECO, session 2     6         22 hold delay cells
 Finishing          29
 =================  ========  ====================================================
 
+Run 45 then ran ``make finish`` in a fresh clone of commit 720e613 with an
+empty build folder, at the same pinned thread counts as run 44. Every
+database from synthesis to ``6_final.odb``, the final DEF and the final
+netlist equal run 44's byte for byte. The final GDS differs only in the
+time stamps of its library and cell headers, 334 records, and is otherwise
+equal record for record.
+
 3.2 Antennas in the route stage
 -------------------------------
 

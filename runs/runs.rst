@@ -65,6 +65,7 @@ are listed in section 2.
    42   f560ee9  sign-off        all     32,200     +0.349    0.00      +0.069    0      0      663,784     10, 12
    43   64bf540  GDS             all     n/a        +0.349    0.00      +0.069    0      n/a    n/a         8, 10
    44   720e613  sign-off        all     35,676     +0.356    0.00      +0.075    0      0      683,807     8, 10, 12
+   45   720e613  GDS             all     35,676     +0.356    0.00      +0.075    0      n/a    683,807     8, 10
    ===  =======  ==============  ======  =========  ========  ========  ========  =====  =====  ==========  =======
 
 Cells count standard cells only, without pads and macros. Area is standard
@@ -120,7 +121,10 @@ comment only, and its figures are sign-off's. Run 43 is ``make finish``
 of commit 64bf540 from an empty build folder, and its figures are the
 ECO's own. Run 44 ran in a checkout whose files equal commit 720e613 apart
 from documents and records, took run 43's synthesis and built every later
-stage, and its figures are sign-off's.
+stage, and its figures are sign-off's. Run 45 is ``make finish`` of a
+fresh clone of commit 720e613 from an empty build folder. Its databases,
+final DEF and netlist equal run 44's byte for byte, and its GDS differs
+only in header time stamps, so its figures are run 44's.
 
 2. Records
 ==========
